@@ -25,9 +25,9 @@ function_checks() {
     step lock signoff lock
     step model make --no-print-directory model
     step reset_x make --no-print-directory check-reset-x check-reset-x-bad
-    step target_function signoff run signoff/teg_target.toml --only lock,design,bench,mutants \
+    step target_function signoff run signoff/teg_target.toml --only lock,design,bench,mutants,coverage \
         --out $out/target_function -j 4
-    step chip_function signoff run signoff/teg_chip.toml --only lock,design,bench,mutants \
+    step chip_function signoff run signoff/teg_chip.toml --only lock,design,bench,mutants,coverage \
         --out $out/chip_function -j 4
 }
 
