@@ -146,8 +146,13 @@ bound_crossing [get_cells {u_regs.acknowledge_data*}] [get_clocks spi_sck]
 # They exist once the chains are stitched after placement, which the latches show.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-    # Falling-edge adc_dco registers shift into partition 2's chain.
-    bound_crossing [get_clocks adc_dco] [get_pins u_target2/scan_in]
+    # Falling-edge adc_dco registers shift into partition 2's chain. The link is named
+    # through the partition's pin, which is its endpoint where the partition is a macro
+    # and a pass-through pin where it is read flat.
+    set link_into_partition [list -from [get_clocks adc_dco] -through [get_pins u_target2/scan_in] \
+        -to [get_clocks core_clk]]
+    set_max_delay $crossing_bound -ignore_clock_latency {*}$link_into_partition
+    set_false_path -hold {*}$link_into_partition
 
     # Lockup latches launch only shift data into the next tree.
     set_max_delay $crossing_bound -ignore_clock_latency -from $lockup_latches

@@ -30,6 +30,7 @@ orfs_grt = do-5_1_grt
 orfs_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 orfs_final = do-finish
 orfs_gds = do-gds
+# A level may run its own steps in a stage: LEVEL_orfs_STAGE replaces the list.
 
 # The settings of config.mk that a stage reads, without comments or blank lines.
 # $(call config_part,CONFIG,STAGE)
@@ -51,7 +52,7 @@ $$($(1)_work)/stamps/$(2).key: $(if $(3),$$($(1)_work)/stamps/$(3).done) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 
 $$($(1)_work)/stamps/$(2).done: $$($(1)_work)/stamps/$(2).key
-	$$(call orfs,$(1),$$(orfs_$(2)))
+	$$(call orfs,$(1),$$(or $$($(1)_orfs_$(2)),$$(orfs_$(2))))
 	cp $$< $$@
 endef
 

@@ -5,8 +5,9 @@ timing_scripts := scripts/timing
 timing_openroad := openroad -no_init -no_splash -threads $(TIMING_THREADS) -exit
 timing_corners := slow fast
 
-# Latest database of each level that has a clock tree, which the flows leave in place.
-timing_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+# Latest database of each level that has a clock tree, which the flows leave in place. A
+# level's ECO round, where it has one, comes after its base flow.
+timing_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(if $(wildcard $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco/6_final.odb),eco,base)
 timing_tree_odb = $(firstword $(wildcard $(addprefix $(call timing_results,$(1))/,6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb)))
 timing_views := $(or $(teg_chip_views),$(BUILD)/teg_target/views)
 

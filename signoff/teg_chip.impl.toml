@@ -1,7 +1,7 @@
 [vars]
 chip = "build/teg_chip/results/ihp-sg13g2/teg_chip/base"
 views = "build/teg_target/views"
-target = "build/teg_target/results/ihp-sg13g2/teg_target/base"
+target = "build/teg_target/results/ihp-sg13g2/teg_target/eco"
 
 [files]
 synth = "$chip/1_2_yosys.v"
@@ -61,16 +61,17 @@ reason = "the DAC's 10 pF board load is above the output pad's Liberty limit, wh
 name = ["u_pad_spi_miso/pad", "g_pad_scan_out*.u_pad_scan_out/pad"]
 reason = "the 5 pF board load is above the output pad's Liberty limit, while its tables reach 30 pF"
 
-# In shift the tester drives and strobes the functional pins on the scan pins' budget.
+# In shift the tester strobes the functional outputs on the scan pins' budget and changes
+# the functional inputs from 2 ns after its clock edge.
 [[timing.port]]
 name = "adc_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [2.0, 10.0]
 
 [[timing.port]]
 name = "spi_*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [2.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]

@@ -87,5 +87,5 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FINISHING
 # The partition's own layout goes into the chip's GDS.
-TEG_TARGET_GDS ?= $(TEG_ROOT)/build/teg_target/results/ihp-sg13g2/teg_target/base/6_final.gds
+TEG_TARGET_GDS ?= $(TEG_ROOT)/build/teg_target/results/ihp-sg13g2/teg_target/eco/6_final.gds
 export ADDITIONAL_GDS += $(TEG_TARGET_GDS)
