@@ -1,0 +1,151 @@
+# HAND-OFF
+HANDOFF := $(BUILD)/handoff
+HANDOFF_THREADS ?= 4
+handoff_openroad := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+handoff_scripts := scripts/handoff
+handoff_corners := slow typ fast
+
+# SOURCES
+# The partition hands off its ECO round and the views written from it. The chip's folder
+# may point at a copy of a routed run, for example while the chip flow runs again.
+HANDOFF_TARGET_RESULTS ?= $(teg_target_work)/results/ihp-sg13g2/teg_target/eco
+HANDOFF_TARGET_VIEWS ?= $(teg_target_work)/views
+HANDOFF_CHIP_RESULTS ?= $(call orfs_results,teg_chip)
+HANDOFF_LANE ?= $(BUILD)/timing/lane
+
+handoff_target_in = $(addprefix $(HANDOFF_TARGET_RESULTS)/6_final.,odb gds v spef)
+handoff_views_in = $(addprefix $(HANDOFF_TARGET_VIEWS)/teg_target,.lef $(addsuffix .lib,$(addprefix _,$(handoff_corners))))
+handoff_chip_in = $(addprefix $(HANDOFF_CHIP_RESULTS)/6_final.,odb gds v spef)
+handoff_lane_in = $(addprefix $(HANDOFF_LANE)/lane_skew.,csv rst)
+
+# MISSING INPUTS
+# The chip flow's own folder is built by its targets. The partition's ECO round needs
+# sign-off's parasitics, so it is never started from here.
+ifeq ($(HANDOFF_CHIP_RESULTS),$(call orfs_results,teg_chip))
+$(filter-out %.gds,$(handoff_chip_in)) &:
+	$(MAKE) --no-print-directory chip-final
+
+$(HANDOFF_CHIP_RESULTS)/6_final.gds:
+	$(MAKE) --no-print-directory chip-gds
+else
+$(handoff_chip_in):
+	@echo "FAIL handoff: $@ is missing"; exit 1
+endif
+
+$(handoff_target_in):
+	@echo "FAIL handoff: $@ is missing, and make target-eco writes it"; exit 1
+
+# The chip flow's rule builds the views where it reads them.
+ifneq ($(abspath $(HANDOFF_TARGET_VIEWS)),$(abspath $(teg_chip_views)))
+$(handoff_views_in):
+	@echo "FAIL handoff: $@ is missing"; exit 1
+endif
+
+$(handoff_lane_in):
+	@echo "FAIL handoff: $@ is missing, and make check-lane-skew writes it"; exit 1
+
+# FILES
+handoff_target := $(HANDOFF)/teg_target
+handoff_chip := $(HANDOFF)/teg_chip
+handoff_views = .lef $(addsuffix .lib,$(addprefix _,$(handoff_corners))) .gds .v .spef .func.sdc .shift.sdc
+handoff_files = $(addprefix $(handoff_target)/teg_target,$(handoff_views)) \
+	$(addprefix $(handoff_chip)/teg_chip,$(handoff_views)) \
+	$(addprefix $(handoff_chip)/,pinout.csv pinout.rst lane_skew.csv lane_skew.rst)
+
+handoff_copy = @mkdir -p $(@D) && cp $< $@.new && mv $@.new $@
+
+$(addprefix $(handoff_target)/teg_target.,gds v spef): $(handoff_target)/teg_target.%: $(HANDOFF_TARGET_RESULTS)/6_final.%
+	$(handoff_copy)
+
+$(addprefix $(handoff_target)/,$(notdir $(handoff_views_in))): $(handoff_target)/%: $(HANDOFF_TARGET_VIEWS)/%
+	$(handoff_copy)
+
+$(addprefix $(handoff_chip)/teg_chip.,gds v spef): $(handoff_chip)/teg_chip.%: $(HANDOFF_CHIP_RESULTS)/6_final.%
+	$(handoff_copy)
+
+$(handoff_target)/%.sdc: constraints/%.sdc
+	$(handoff_copy)
+
+$(handoff_chip)/%.sdc: constraints/%.sdc
+	$(handoff_copy)
+
+$(addprefix $(handoff_chip)/,$(notdir $(handoff_lane_in))): $(handoff_chip)/%: $(HANDOFF_LANE)/%
+	$(handoff_copy)
+
+# CHIP VIEWS
+# $(call handoff_session,SCRIPT,LOG,WHAT,SETTINGS)
+handoff_session = \
+	@mkdir -p $(@D) $(HANDOFF)/logs; \
+	$(4) HANDOFF_OUT=$@.new $(handoff_openroad) $(handoff_scripts)/$(1) >$(HANDOFF)/logs/$(2).log 2>&1 \
+	    && [ -s $@.new ] || { tail -5 $(HANDOFF)/logs/$(2).log; echo "FAIL handoff: $(3) not written"; exit 1; }; \
+	mv $@.new $@
+
+$(handoff_chip)/teg_chip.lef: $(HANDOFF_CHIP_RESULTS)/6_final.odb $(handoff_scripts)/chip_lef.tcl
+	$(call handoff_session,chip_lef.tcl,chip_lef,the chip's LEF,HANDOFF_ODB=$<)
+
+handoff_lib := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+handoff_table := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
+handoff_libs_slow = $(handoff_lib)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(handoff_lib)/sg13g2_io_slow_1p08V_3p0V_125C.lib $(handoff_table)_slow_1p08V_125C.lib
+handoff_libs_typ = $(handoff_lib)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(handoff_lib)/sg13g2_io_typ_1p2V_3p3V_25C.lib $(handoff_table)_typ_1p20V_25C.lib
+handoff_libs_fast = $(handoff_lib)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(handoff_lib)/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(handoff_table)_fast_1p32V_m55C.lib
+
+$(handoff_chip)/teg_chip_%.lib: $(HANDOFF_CHIP_RESULTS)/6_final.odb $(HANDOFF_CHIP_RESULTS)/6_final.spef \
+		$(HANDOFF_TARGET_VIEWS)/teg_target_%.lib constraints/teg_chip.func.sdc $(handoff_scripts)/chip_liberty.tcl
+	$(call handoff_session,chip_liberty.tcl,chip_$*,the chip's $* Liberty,HANDOFF_CORNER=$* \
+	    HANDOFF_LIBS='$(handoff_libs_$*) $(HANDOFF_TARGET_VIEWS)/teg_target_$*.lib' \
+	    HANDOFF_ODB=$< HANDOFF_SPEF=$(HANDOFF_CHIP_RESULTS)/6_final.spef HANDOFF_SDC=constraints/teg_chip.func.sdc)
+
+# PINOUT
+$(handoff_chip)/pinout.csv: $(HANDOFF_CHIP_RESULTS)/6_final.odb $(handoff_scripts)/pinout.tcl
+	$(call handoff_session,pinout.tcl,pinout,the pinout,HANDOFF_ODB=$<)
+
+$(handoff_chip)/pinout.rst: $(handoff_chip)/pinout.csv $(handoff_scripts)/pinout_table.py
+	python3 $(handoff_scripts)/pinout_table.py $< $@
+
+# The committed pinout names the run that it comes from, for example
+# HANDOFF_CHIP_RUN='record 010'.
+HANDOFF_CHIP_RUN ?=
+handoff_doc_source = the routed chip $(if $(HANDOFF_CHIP_RUN),of $(HANDOFF_CHIP_RUN) )in $(HANDOFF_CHIP_RESULTS)/6_final.odb
+.PHONY: pinout-doc
+pinout-doc: $(handoff_chip)/pinout.csv ## doc/pinout.rst from the hand-off's chip database
+	python3 $(handoff_scripts)/pinout_table.py $< doc/pinout.rst --commit $$(git rev-parse --short HEAD) \
+	    --source "$(handoff_doc_source) ($$(date -r $(HANDOFF_CHIP_RESULTS)/6_final.odb '+%F %H:%M'))"
+
+# MANIFEST AND CHECK
+$(HANDOFF)/MANIFEST.txt: $(handoff_files) $(handoff_scripts)/manifest.py
+	python3 $(handoff_scripts)/manifest.py $(HANDOFF) --target $(HANDOFF_TARGET_RESULTS) \
+	    --views $(HANDOFF_TARGET_VIEWS) --chip $(HANDOFF_CHIP_RESULTS) --lane $(HANDOFF_LANE)
+
+handoff_check = python3 $(handoff_scripts)/check.py $(1) --interface doc/interface.rst --spec doc/spec.rst \
+	--constraints constraints --document doc/pinout.rst
+
+.PHONY: handoff handoff-check handoff-check-bad
+handoff: $(HANDOFF)/MANIFEST.txt ## GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, pinout and lane skew, checked
+	@$(call handoff_check,$(HANDOFF))
+
+handoff-check: ## the hand-off check on build/handoff as it stands
+	@$(call handoff_check,$(HANDOFF))
+
+# The bad copy shares the hand-off's files by hard link, so each changed file is
+# removed from it before it is written again.
+handoff_bad := $(HANDOFF)/bad
+handoff-check-bad: $(HANDOFF)/MANIFEST.txt ## the hand-off check on a copy without the chip's SPEF and with a partition pin renamed
+	@rm -rf $(handoff_bad); mkdir -p $(handoff_bad)
+	@cp -al $(handoff_target) $(handoff_chip) $(HANDOFF)/MANIFEST.txt $(handoff_bad)/
+	@rm $(handoff_bad)/teg_chip/teg_chip.spef $(handoff_bad)/teg_target/teg_target_fast.lib
+	@sed 's/pin("flush")/pin("flush_n")/' $(handoff_target)/teg_target_fast.lib >$(handoff_bad)/teg_target/teg_target_fast.lib
+	@grep -q 'pin("flush_n")' $(handoff_bad)/teg_target/teg_target_fast.lib \
+	    || { echo "FAIL handoff-check-bad: no flush pin to rename"; exit 1; }
+	@if $(call handoff_check,$(handoff_bad)) >$(handoff_bad)/check.log 2>&1; then \
+	    cat $(handoff_bad)/check.log; echo "FAIL handoff-check-bad: the check passed"; exit 1; \
+	fi
+	@for fault in 'teg_chip/teg_chip.spef is missing' 'teg_target/teg_target_fast.lib pins lack flush,' \
+	    'teg_target/teg_target_fast.lib pins add flush_n,'; do \
+	    grep -qF "FAIL handoff-check: $$fault" $(handoff_bad)/check.log \
+	        || { cat $(handoff_bad)/check.log; echo "FAIL handoff-check-bad: '$$fault' not found"; exit 1; }; \
+	done
+	@grep '^FAIL' $(handoff_bad)/check.log
+	@echo "PASS handoff-check-bad: the missing SPEF and the renamed pin were caught"
