@@ -1,0 +1,56 @@
+# PROJECT POWER CHECKS
+POWER_BUILD := $(BUILD)/power
+POWER_THREADS ?= 4
+power_lef := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# DC CURRENT DENSITY
+# Each level's sign-off run leaves the solver's current in every grid segment and via
+# in ir/NET.current.csv, and the database it solved in layout/final.odb.
+CURRENT_TARGET_RUN ?= $(BUILD)/signoff/teg_target
+CURRENT_CHIP_RUN ?= $(BUILD)/signoff/teg_chip
+current_build := $(POWER_BUILD)/current
+
+# $(call current_run,RUN FOLDER,LEVEL,OUTPUT FOLDER)
+current_run = \
+	run='$(1)'; out='$(3)'; \
+	[ -d $$run/ir ] || { echo "FAIL check-current-density: $(2) has no ir folder in $$run"; exit 1; }; \
+	[ -f $$run/layout/final.odb ] || { echo "FAIL check-current-density: $(2) has no layout/final.odb in $$run"; exit 1; }; \
+	nets=''; \
+	for log in $$run/ir/*.log; do \
+	    net=$$(basename $$log .log); \
+	    [ -f $$run/ir/$$net.current.csv ] || { echo "FAIL check-current-density: $(2) $$net was solved without a current file"; exit 1; }; \
+	    nets="$$nets $$net"; \
+	done; \
+	[ -n "$$nets" ] || { echo "FAIL check-current-density: $(2) has no solved net in $$run/ir"; exit 1; }; \
+	mkdir -p $$out; \
+	echo "$(2): $$run ($$(date -r $$run/layout/final.odb '+%F %T')), nets$$nets"; \
+	SHAPES_ODB=$$run/layout/final.odb SHAPES_NETS="$$nets" SHAPES_OUT=$$out/shapes.txt \
+	    openroad -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power/grid_shapes.tcl >$$out/shapes.log 2>&1 \
+	    || { grep '^FAIL' $$out/shapes.log || tail -5 $$out/shapes.log; echo "FAIL check-current-density: $(2) shapes not read"; exit 1; }; \
+	python3 scripts/power/current_density.py --lef $(power_lef) --shapes $$out/shapes.txt --level $(2) \
+	    --report $$out/rows.csv $$(for net in $$nets; do echo $$net=$$run/ir/$$net.current.csv; done)
+
+.PHONY: check-current-density check-current-density-bad
+check-current-density: ## DC current of every grid segment and via against the technology LEF at both levels
+	@status=0; \
+	( $(call current_run,$(CURRENT_TARGET_RUN),teg_target,$(current_build)/teg_target) ) || status=1; \
+	( $(call current_run,$(CURRENT_CHIP_RUN),teg_chip,$(current_build)/teg_chip) ) || status=1; \
+	exit $$status
+
+# A copy of the partition's run whose largest Metal5 current is scaled 400 times must
+# fail, and must name that segment.
+current_bad := $(POWER_BUILD)/current_bad
+check-current-density-bad: ## the current check fails on a partition run with one segment over its limit
+	@run='$(CURRENT_TARGET_RUN)'; [ -d $$run/ir ] || { echo "FAIL check-current-density-bad: no ir folder in $$run"; exit 1; }; \
+	rm -rf $(current_bad); mkdir -p $(current_bad)/run/ir $(current_bad)/run/layout; \
+	ln -s $(abspath $(CURRENT_TARGET_RUN))/layout/final.odb $(current_bad)/run/layout/final.odb; \
+	for file in $$run/ir/*.log $$run/ir/*.current.csv; do ln -s $$(readlink -f $$file) $(current_bad)/run/ir/; done; \
+	rm $(current_bad)/run/ir/VDD.current.csv; \
+	python3 tests/cases/scale_current.py $$run/ir/VDD.current.csv $(current_bad)/run/ir/VDD.current.csv >$(current_bad)/segment.txt
+	@if ( $(call current_run,$(current_bad)/run,teg_target,$(current_bad)/check) ) >$(current_bad)/check.log 2>&1; then \
+	    cat $(current_bad)/check.log; echo "FAIL check-current-density-bad: the check passed"; exit 1; \
+	elif ! grep -qF "FAIL check-current-density: teg_target VDD wire $$(cat $(current_bad)/segment.txt):" $(current_bad)/check.log; then \
+	    cat $(current_bad)/check.log; echo "FAIL check-current-density-bad: the check failed, but not on $$(cat $(current_bad)/segment.txt)"; exit 1; \
+	fi
+	@grep '^FAIL' $(current_bad)/check.log
+	@echo "PASS check-current-density-bad: the scaled VDD segment $$(cat $(current_bad)/segment.txt) was caught"
