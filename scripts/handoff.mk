@@ -119,7 +119,7 @@ $(HANDOFF)/MANIFEST.txt: $(handoff_files) $(handoff_scripts)/manifest.py
 	python3 $(handoff_scripts)/manifest.py $(HANDOFF) --target $(HANDOFF_TARGET_RESULTS) \
 	    --views $(HANDOFF_TARGET_VIEWS) --chip $(HANDOFF_CHIP_RESULTS) --lane $(HANDOFF_LANE)
 
-handoff_check = python3 $(handoff_scripts)/check.py $(1) --interface doc/interface.rst --spec doc/spec.rst \
+handoff_check = $${PYTHON_EXE:-python3} $(handoff_scripts)/check.py $(1) --interface doc/interface.rst --spec doc/spec.rst \
 	--constraints constraints --document doc/pinout.rst
 
 .PHONY: handoff handoff-check handoff-check-bad

@@ -114,22 +114,34 @@ def liberty_view(path):
     return libraries, cells, pins
 
 
-def gds_names(path, name):
-    with open(path, "rb") as file:
-        if file.read(4) != b"\x00\x06\x00\x02":
-            return False, False
-        file.seek(0)
-        encoded = name.encode() + (b"\x00" if len(name) % 2 else b"")
-        record = (4 + len(encoded)).to_bytes(2, "big") + b"\x06\x06" + encoded
-        tail = b""
-        for block in iter(lambda: file.read(1 << 22), b""):
-            if record in tail + block:
-                return True, True
-            tail = block[-len(record):]
-    return True, False
+def gds_layout(path):
+    try:
+        import klayout.db
+    except ImportError:
+        fail("the klayout module is missing, so the GDS files were not read (run under $PYTHON_EXE)")
+        return None
+    layout = klayout.db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        fail(f"{path} was not read: {error}")
+        return None
+    return layout
 
 
-def check_level(root, level, constraints, ports):
+# Shapes by layer and instances by cell, of one cell alone, not of its hierarchy.
+def cell_content(layout, name):
+    cell = layout.cell(name)
+    if cell is None:
+        return None
+    shapes = {str(layout.get_info(layer)): cell.shapes(layer).size() for layer in layout.layer_indexes()}
+    instances = {}
+    for instance in cell.each_inst():
+        instances[instance.cell.name] = instances.get(instance.cell.name, 0) + instance.size()
+    return {layer: count for layer, count in shapes.items() if count}, instances
+
+
+def check_level(root, level, constraints, ports, layouts):
     folder = os.path.join(root, level)
     present = set()
     for name in expected_files(level):
@@ -145,11 +157,12 @@ def check_level(root, level, constraints, ports):
         return name in present
 
     if have(f"{level}.gds"):
-        header, named = gds_names(os.path.join(folder, f"{level}.gds"), level)
-        if not header:
-            fail(f"{level}/{level}.gds is not a GDS stream")
-        elif not named:
-            fail(f"{level}/{level}.gds has no structure named {level}")
+        layout = gds_layout(os.path.join(folder, f"{level}.gds"))
+        if layout is not None:
+            tops = sorted(cell.name for cell in layout.top_cells())
+            if tops != [level]:
+                fail(f"{level}/{level}.gds has the top cells {tops}, not {level} alone")
+            layouts[level] = layout
 
     lef_pins = None
     if have(f"{level}.lef"):
@@ -213,6 +226,24 @@ def compare(what, found, against, expected):
                     if found[pin] != expected[pin] and pin not in SUPPLIES["teg_chip"])
     if turned:
         fail(f"{what} differ from {against} in direction at {' '.join(turned)}")
+
+
+# The chip's layout must hold four copies of exactly the partition that is handed off.
+def check_partition_layout(layouts):
+    chip = cell_content(layouts["teg_chip"], "teg_chip")
+    copies = chip[1].get("teg_target", 0) if chip else 0
+    if copies != 4:
+        fail(f"teg_chip/teg_chip.gds places teg_target {copies} times, not 4")
+    inside = cell_content(layouts["teg_chip"], "teg_target")
+    handed = cell_content(layouts["teg_target"], "teg_target")
+    if inside is None or handed is None:
+        fail("teg_target is missing from a GDS file")
+        return
+    if inside != handed:
+        shapes = (sum(inside[0].values()), sum(handed[0].values()))
+        instances = (sum(inside[1].values()), sum(handed[1].values()))
+        fail(f"teg_chip/teg_chip.gds holds another teg_target layout than teg_target/teg_target.gds "
+             f"({shapes[0]} against {shapes[1]} shapes, {instances[0]} against {instances[1]} cell instances)")
 
 
 def check_pinout(folder, lef_pins):
@@ -302,11 +333,14 @@ def main():
     arguments = parser.parse_args()
 
     ports = {"teg_target": target_ports(arguments.spec), "teg_chip": chip_ports(arguments.interface)}
+    layouts = {}
     for level in ("teg_target", "teg_chip"):
         if not os.path.isdir(os.path.join(arguments.handoff, level)):
             fail(f"{level}/ is missing")
             continue
-        check_level(arguments.handoff, level, arguments.constraints, ports[level])
+        check_level(arguments.handoff, level, arguments.constraints, ports[level], layouts)
+    if len(layouts) == 2:
+        check_partition_layout(layouts)
     check_manifest(arguments.handoff)
     if arguments.document and os.path.isfile(os.path.join(arguments.handoff, "teg_chip", "pinout.rst")):
         check_document(arguments.handoff, arguments.document)
