@@ -54,3 +54,32 @@ check-current-density-bad: ## the current check fails on a partition run with on
 	fi
 	@grep '^FAIL' $(current_bad)/check.log
 	@echo "PASS check-current-density-bad: the scaled VDD segment $$(cat $(current_bad)/segment.txt) was caught"
+
+# UTILIZATION AT THE FINAL LAYOUT
+# The floorplan check measures the placed levels. This one counts the routed chip with
+# each partition's cells from its own final database, after trees, repair and the ECO.
+UTIL_CHIP_ODB ?= $(BUILD)/teg_chip/results/ihp-sg13g2/teg_chip/base/6_final.odb
+UTIL_TARGET_ODB ?= $(BUILD)/teg_target/results/ihp-sg13g2/teg_target/eco/6_final.odb
+utilization_build := $(POWER_BUILD)/utilization
+utilization_run = UTIL_CHIP_ODB=$(1) UTIL_TARGET_ODB=$(UTIL_TARGET_ODB) \
+	openroad -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power/utilization.tcl
+
+.PHONY: check-utilization check-utilization-bad
+check-utilization: ## standard-cell and macro area of every level over the core less the keep-out, on the routed chip
+	@$(call utilization_run,$(UTIL_CHIP_ODB))
+
+# The generated bad case stacks 0.5 mm2 of flip-flops on the chip, and the check must
+# fail on its figure.
+check-utilization-bad: ## the utilization check fails on a routed chip with extra cells
+	@[ -f $(UTIL_CHIP_ODB) ] || { echo "FAIL check-utilization-bad: no $(UTIL_CHIP_ODB)"; exit 1; }
+	@mkdir -p $(utilization_build)
+	UTIL_CHIP_ODB=$(UTIL_CHIP_ODB) UTIL_BAD_ODB=$(utilization_build)/teg_chip_bad.odb \
+	    openroad -no_init -no_splash -threads $(POWER_THREADS) -exit tests/cases/make_utilization_bad.tcl \
+	    >$(utilization_build)/make_bad.log 2>&1 || { tail $(utilization_build)/make_bad.log; exit 1; }
+	@if ( $(call utilization_run,$(utilization_build)/teg_chip_bad.odb) ) >$(utilization_build)/bad.log 2>&1; then \
+	    cat $(utilization_build)/bad.log; echo "FAIL check-utilization-bad: the check passed"; exit 1; \
+	elif ! grep -q '^FAIL check-utilization: .* against 53%' $(utilization_build)/bad.log; then \
+	    cat $(utilization_build)/bad.log; echo "FAIL check-utilization-bad: the check failed before measuring"; exit 1; \
+	fi
+	@grep '^FAIL' $(utilization_build)/bad.log
+	@echo "PASS check-utilization-bad: the extra cells were caught"
