@@ -138,6 +138,15 @@ capture registers, ahead of ``u_target2``. The chain order and lockup latches ar
 the specification (section "Scan"). ``scan_en`` drives the test enable of every clock gate,
 and ``test_mode`` replaces every generated reset with the ``rst_n`` pad.
 
+In shift the tester changes ``scan_in`` 0 to 10 ns after the ``core_clk`` edge at the
+pads and strobes ``scan_out`` on the same budget. It changes the functional inputs no
+earlier than 2 ns after the edge. No register takes them while ``scan_en`` is 1, and a
+change at the edge itself would need hold buffers on ``spi_mosi`` that its func budget
+from the falling edge of ``spi_sck`` cannot afford. The top repairs shift hold in a session
+of its own after the clock tree, since the tree stage repairs func only. That session adds
+delay on the scan inputs, whose first registers sit up to 2.3 ns behind the pad's edge, and
+on the func crossings, which shift times within one clock.
+
 Chip hand-off
 -------------
 
