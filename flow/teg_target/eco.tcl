@@ -5,6 +5,7 @@ read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set scripts [file dirname [info script]]
+source $scripts/eco_common.tcl
 
 # CONSTRAINTS AND PARASITICS
 # The constraints are read before the parasitics, because a load set after read_spef is
@@ -16,35 +17,12 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF_$corner)
 }
 
-proc report_state {label} {
-    puts "ECO $label"
-    foreach corner {slow fast} {
-        puts "ECO $corner"
-        report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
-    }
-    report_tns -digits 3
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+# STATE BEFORE REPAIR
 report_state "before repair"
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3
 report_checks -path_delay min -scenes slow -digits 3
 
-# STATE BEFORE REPAIR
-# Cells and net connections are recorded, so that only what the repair changed is routed
-# again.
-proc net_pins {net} {
-    lsort [lmap pin [$net getITerms] { list [[$pin getInst] getName] [[$pin getMTerm] getName] }]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
+set layout_before [layout_state]
 remove_fillers
 
 # SCAN INPUT BUFFER
@@ -74,84 +52,12 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # TIMING
 # Nets that the repair rewires lose their extracted parasitics and are timed on wire load,
-# so setup and hold are repaired with a margin. Setup read 0.13 ns better here than at
-# sign-off after the chains had gone.
+# so setup and hold are repaired with a margin. Its own setup figure still read 0.13 ns
+# better than sign-off's, so useful skew follows in a second pass on extracted wiring.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 report_state "after repair"
 
-# LEGALISATION
-# Only new and resized cells may move. The rest are locked around detailed placement.
-set touched {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        lappend touched $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "ECO cells added or changed: [llength $touched]"
-
-# ROUTING OF THE TOUCHED NETS
-# A net is routed again when its pins changed or one of its cells was added, moved or
-# resized. Global routing runs afresh, which takes seconds here, because its incremental
-# mode stops on the removed buffers (GRT-0703).
-set touched_names [dict create]
-foreach inst $touched {
-    dict set touched_names [$inst getName] 1
-}
-set nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    if {!$changed} {
-        foreach pin [$net getITerms] {
-            if {[dict exists $touched_names [[$pin getInst] getName]]} {
-                set changed 1
-                break
-            }
-        }
-    }
-    if {$changed} {
-        lappend nets $net
-    }
-}
-foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO nets to route again: [llength $nets]"
-source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -verbose
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# ANTENNAS
-# Rerouted long nets can break the rules again, so repair and route up to three times.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+# LEGALISATION AND ROUTING
+route_changes $layout_before eco
+orfs_write_db $::env(ECO_OUTPUT)

@@ -105,18 +105,40 @@ target-picture: target-route ## runs/teg_target_place.png from the routed teg_ta
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(teg_target_work)/boxes.txt runs/teg_target_place.png
 
 # ECO
-# A repair round on the routed database against sign-off's extracted parasitics of it. It
-# writes the fill stage of the variant eco, from which the flow's final report and GDS follow.
-TARGET_ECO_SPEF ?= $(BUILD)/signoff_full/teg_target/parasitics
-teg_target_eco_settings = FLOW_VARIANT=eco \
+# A repair round on the routed database against its own extracted parasitics, then a
+# useful-skew pass on the extracted wiring of the repaired layout. Both write a flow variant
+# (eco by default), whose fill stage leads to the flow's final report and GDS. Trials take
+# a variant of their own, so the views keep reading eco.
+TARGET_ECO_VARIANT ?= eco
+teg_target_eco_results = $(teg_target_work)/results/ihp-sg13g2/teg_target/$(TARGET_ECO_VARIANT)
+teg_target_eco_settings = FLOW_VARIANT=$(TARGET_ECO_VARIANT) \
 	ECO_ODB=$(ROOT)/$(teg_target_results)/6_final.odb ECO_SDC=$(ROOT)/$(teg_target_results)/6_1_fill.sdc \
-	ECO_SPEF_slow=$(abspath $(TARGET_ECO_SPEF))/slow_1p08V_125C.spef \
-	ECO_SPEF_fast=$(abspath $(TARGET_ECO_SPEF))/fast_1p32V_m40C.spef \
-	ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1
+	ECO_OUTPUT=$(ROOT)/$(teg_target_eco_results)/6_0_eco.odb \
+	ECO_SPEF_slow=$(ROOT)/$(teg_target_eco_results)/routed_slow.spef \
+	ECO_SPEF_fast=$(ROOT)/$(teg_target_eco_results)/routed_fast.spef \
+	ECO_SKEW_SPEF_slow=$(ROOT)/$(teg_target_eco_results)/eco_slow.spef \
+	ECO_SKEW_SPEF_fast=$(ROOT)/$(teg_target_eco_results)/eco_fast.spef \
+	ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 ECO_SKEW_MARGIN=0.05 ECO_SKEW_REGISTERS=4
 
-.PHONY: target-eco
-target-eco: ## setup, hold, slew and scan_in repair on the routed teg_target, then its final report and GDS
+# $(call teg_target_extract,DATABASE,PREFIX)
+teg_target_extract = EXTRACT_ODB=$(1) EXTRACT_DIR=$(teg_target_eco_results) EXTRACT_PREFIX=$(2) \
+	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/teg_target/extract.tcl \
+	    >$(teg_target_eco_results)/$(2)extract.log 2>&1 || { tail $(teg_target_eco_results)/$(2)extract.log; exit 1; }
+
+.PHONY: target-eco target-eco-repair target-eco-skew
+target-eco-repair: ## setup, hold, slew and scan_in repair on the routed teg_target, against its own extraction
+	mkdir -p $(teg_target_eco_results)
+	$(call teg_target_extract,$(teg_target_results)/6_final.odb,routed_)
 	$(call orfs,teg_target,$(teg_target_eco_settings) run RUN_SCRIPT=$(ROOT)/flow/teg_target/eco.tcl RUN_LOG_NAME_STEM=6_0_eco)
-	$(call orfs,teg_target,FLOW_VARIANT=eco do-6_report do-gds)
-	ln -sf results/ihp-sg13g2/teg_target/eco/6_final.odb $(teg_target_work)/teg_target.eco.odb
-	grep -A4 -E '^ECO' $(teg_target_work)/logs/ihp-sg13g2/teg_target/eco/6_0_eco.log
+
+target-eco-skew: ## useful skew on the repaired teg_target, against its own extraction
+	$(call teg_target_extract,$(teg_target_eco_results)/6_0_eco.odb,eco_)
+	$(call orfs,teg_target,$(teg_target_eco_settings) run RUN_SCRIPT=$(ROOT)/flow/teg_target/eco_skew.tcl RUN_LOG_NAME_STEM=6_0_eco_skew)
+
+target-eco: ## the repair round and useful skew on the routed teg_target, then its final report and GDS
+	$(MAKE) --no-print-directory target-eco-repair target-eco-skew
+	$(call orfs,teg_target,FLOW_VARIANT=$(TARGET_ECO_VARIANT) do-6_report do-gds)
+	ln -sf results/ihp-sg13g2/teg_target/$(TARGET_ECO_VARIANT)/6_final.odb $(teg_target_work)/teg_target.$(TARGET_ECO_VARIANT).odb
+	grep -A4 -E '^ECO' $(teg_target_work)/logs/ihp-sg13g2/teg_target/$(TARGET_ECO_VARIANT)/6_0_eco.log
+	grep -E '^ECO skew' $(teg_target_work)/logs/ihp-sg13g2/teg_target/$(TARGET_ECO_VARIANT)/6_0_eco_skew.log

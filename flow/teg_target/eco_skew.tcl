@@ -1,0 +1,118 @@
+# DESIGN
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_OUTPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/eco_common.tcl
+
+# CONSTRAINTS AND PARASITICS
+set ::clock_tree_built 1
+source $::env(TARGET_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SKEW_SPEF_$corner)
+}
+report_state "before skew"
+set layout_before [layout_state]
+remove_fillers
+
+# USEFUL SKEW
+# The Farrow sums end on xor, xnor and nand3 cells that come in one size only, so sizing
+# cannot close them. Each capture register still below the margin gets its clock through
+# one more cell, the shortest that lifts it to the margin, as long as the paths that it
+# launches keep the margin too. Port registers are left alone, because their clock
+# arrival is held to the mean. The margin is smaller than the repair's, since this pass
+# reads the extracted wiring of the repaired layout.
+proc worst_slack {side scene args} {
+    set ends [sta::find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 {*}$args]
+    if {[llength $ends] == 0} {
+        return 1e3
+    }
+    expr {[[lindex $ends 0] slack] * 1e9}
+}
+proc clock_latency {scene pin} {
+    set ends [sta::find_timing_paths -path_delay max -scenes $scene -to $pin]
+    expr {[[lindex $ends 0] target_clk_delay] * 1e9}
+}
+proc register_state {data outputs} {
+    set state {}
+    foreach scene {slow fast} {
+        lappend state [clock_latency $scene $data] [worst_slack max $scene -to $data] \
+            [worst_slack min $scene -to $data] [worst_slack max $scene -from $outputs]
+    }
+    return $state
+}
+
+set margin $::env(ECO_SKEW_MARGIN)
+set skew_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set candidates {}
+foreach end [sta::find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    lappend candidates [$end pin]
+}
+set skewed {}
+foreach data $candidates {
+    if {[llength $skewed] >= $::env(ECO_SKEW_REGISTERS)} {
+        break
+    }
+    if {[$data is_top_level_port] || [worst_slack max slow -to $data] >= $margin} {
+        continue
+    }
+    set register [get_cells -of_objects $data]
+    set clock [get_pins -of_objects $register -filter "is_register_clock==1"]
+    set outputs [get_pins -of_objects $register -filter "direction==output"]
+    if {[llength $clock] != 1 || [[[sta::sta_to_db_inst $register] getMaster] isBlock]
+        || [llength [sta::find_timing_paths -from [all_inputs] -to $data]]
+        || [llength [sta::find_timing_paths -from $outputs -to [all_outputs]]]} {
+        continue
+    }
+    set before [register_state $data $outputs]
+    set buffer_name skew_[llength $skewed]_
+    insert_buffer -buffer_cell [lindex $skew_cells 0] -net [get_nets -of_objects $clock] \
+        -load_pins $clock -buffer_name $buffer_name -net_name ${buffer_name}clock
+    set buffer [get_cells $buffer_name*]
+    set kept {}
+    foreach cell $skew_cells {
+        replace_cell $buffer $cell
+        if {[worst_slack max slow -from $outputs] < $margin} {
+            break
+        }
+        set kept $cell
+        if {[worst_slack max slow -to $data] >= $margin} {
+            break
+        }
+    }
+    # An undone buffer is taken out by hand, since remove_buffers also strips the tree.
+    if {$kept eq ""} {
+        set cell [sta::sta_to_db_inst $buffer]
+        set leaf [[$cell findITerm A] getNet]
+        set branch [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        set pin [sta::sta_to_db_pin $clock]
+        $pin connect $leaf
+        odb::dbNet_destroy $branch
+        puts "ECO skew [get_full_name $register]: no cell keeps the launched paths' margin"
+        continue
+    }
+    replace_cell $buffer $kept
+    lappend skewed [list $data $outputs $kept $before]
+}
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
+report_state "after skew"
+puts "ECO skew: register, cell, then at slow and fast: clock delay added, setup before and after, hold before and after, launched setup after (ns)"
+foreach register $skewed {
+    lassign $register data outputs cell before
+    set after [register_state $data $outputs]
+    set line [list [get_full_name [get_cells -of_objects $data]] $cell]
+    foreach {latency0 setup0 hold0 launched0} $before {latency1 setup1 hold1 launched1} $after {
+        lappend line [format "%.3f %.3f %.3f %.3f %.3f %.3f" [expr {$latency1 - $latency0}] \
+            $setup0 $setup1 $hold0 $hold1 $launched1]
+    }
+    puts "ECO skew [join $line { | }]"
+}
+
+# LEGALISATION AND ROUTING
+route_changes $layout_before eco_skew
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
