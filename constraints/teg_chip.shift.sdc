@@ -50,3 +50,42 @@ set_input_delay -clock core_clk -min 2.0 $tester_inputs
 set tester_outputs [get_ports {dac_i[*] dac_q[*] spi_miso}]
 set_output_delay -clock core_clk -max 10.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
+
+# CROSSINGS
+# In operation these paths cross between clocks and carry no hold check. In shift every
+# tree hangs on the core_clk pad, so they are timed within one clock. Their receiving
+# registers are scan flops with scan_en on SCE, which shift holds at 1, so each flop's next
+# state is SCD and its D input is never sampled (next state SCD & SCE | D & !SCE). Hold
+# on D is left out for these registers alone, and their SCD inputs, which carry the
+# chains, keep every check. make check-scan shows each chain shifting through them.
+set data_inputs [get_pins -of_objects [all_registers] -filter "name == D"]
+
+proc shift_crossing_to {cells} {
+    set_false_path -hold -to [get_pins -of_objects [get_cells $cells] -filter "name == D"]
+}
+
+proc shift_crossing_from {cells} {
+    global data_inputs
+    set_false_path -hold -from [get_cells $cells] -to $data_inputs
+}
+
+# RX FIFO and overflow flag
+shift_crossing_to {u_rx.u_fifo.g_pointer_sync*.u_wr_gray_sync.first_stage*}
+shift_crossing_to {u_rx.u_fifo.g_pointer_sync*.u_rd_gray_sync.first_stage*}
+shift_crossing_from {u_rx.u_fifo.g_entry*.word*}
+shift_crossing_to {u_rx.u_overflow_sync.first_stage*}
+
+# TX FIFO and underrun flag
+shift_crossing_to {u_tx.u_fifo.g_pointer_sync*.u_wr_gray_sync.first_stage*}
+shift_crossing_to {u_tx.u_fifo.g_pointer_sync*.u_rd_gray_sync.first_stage*}
+shift_crossing_from {u_tx.u_fifo.g_entry*.word*}
+shift_crossing_to {u_tx.u_underrun_sync.first_stage*}
+
+# Stream-go bit
+shift_crossing_to {u_stream_go_sync.first_stage*}
+
+# SPI request and acknowledge
+shift_crossing_to {u_regs.u_sync_request.first_stage*}
+shift_crossing_from {u_spi.request_write* u_spi.request_address* u_spi.request_data*}
+shift_crossing_to {u_spi.u_sync_acknowledge.first_stage*}
+shift_crossing_from {u_regs.acknowledge_data*}
