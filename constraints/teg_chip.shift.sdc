@@ -58,10 +58,20 @@ set_output_delay -clock core_clk -min 0.0 $tester_outputs
 # state is SCD and its D input is never sampled (next state SCD & SCE | D & !SCE). Hold
 # on D is left out for these registers alone, and their SCD inputs, which carry the
 # chains, keep every check. make check-scan shows each chain shifting through them.
-set data_inputs [get_pins -of_objects [all_registers] -filter "name == D"]
+proc data_pins {cells} {
+    set pins {}
+    foreach pin [get_pins -of_objects $cells] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set data_inputs [data_pins [all_registers]]
 
 proc shift_crossing_to {cells} {
-    set_false_path -hold -to [get_pins -of_objects [get_cells $cells] -filter "name == D"]
+    set_false_path -hold -to [data_pins [get_cells $cells]]
 }
 
 proc shift_crossing_from {cells} {
