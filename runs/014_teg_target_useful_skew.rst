@@ -11,8 +11,8 @@ writes the flow variant named by ``TARGET_ECO_VARIANT`` (``eco`` by default):
   capture registers still short of setup (``eco_skew.tcl``, written as ``6_1_fill.odb``)
 - the flow's final report and GDS follow from the fill stage, as before
 
-The trial was built as the variant ``eco_trial``, so the ``eco`` variant that the views
-and sign-off read is still the layout of record 010.
+The trials were built as the variants ``eco_trial`` and ``eco_trial2``, so the ``eco``
+variant that the views and sign-off read is still the layout of record 010.
 
 Extraction
 ----------
@@ -130,9 +130,10 @@ Not run
 
 - Only the timing group of sign-off was run on the trial layout. DRC, LVS, antennas,
   routing, placement, equivalence, power and gatesim of it are unchecked.
-- The trial ran the repair pass with the script before its routing part moved into
-  ``eco_common.tcl``, and the skew pass on its output. A run of the committed
-  ``make target-eco`` in one go was started as ``eco_trial2`` to confirm it.
+- The first trial (``eco_trial``) ran the repair pass with the script before its routing
+  part moved into ``eco_common.tcl``, and the skew pass on its output. The committed
+  ``make target-eco TARGET_ECO_VARIANT=eco_trial2`` then ran in one go in 15 minutes on 4 threads
+  and wrote the same DEF and SPEF, and sign-off's timing group gave the same figures on it.
 - The ``eco`` variant and the views were not rebuilt, so the chip still reads the layout
   of record 010.
 - The east block stays at 61.2% against the planned 60%. The six new cells add 71 um2 in
