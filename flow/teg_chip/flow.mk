@@ -64,8 +64,18 @@ chip-route: chip-grt $(teg_chip_work)/stamps/route.done ## detailed route and fi
 chip-final: chip-route $(teg_chip_work)/stamps/final.done ## final database, netlist, parasitics and reports
 	ln -sf results/ihp-sg13g2/teg_chip/base/6_final.odb $(teg_chip_work)/teg_chip.final.odb
 
-chip-gds: chip-final $(teg_chip_work)/stamps/gds.done ## layout of the routed chip
-	ls -l $(call orfs_results,teg_chip)/6_final.gds
+# The seal ring and fill are added to the merged layout in place. fill.py removes its own
+# earlier shapes first, so a second run writes the same file. The kit's ring cell takes its
+# width along y.
+chip_die = $(shell awk '$$2 == "DIE_AREA" { print $$6, $$7 }' flow/teg_chip/config.mk)
+chip_klayout = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+chip-gds: chip-final $(teg_chip_work)/stamps/gds.done ## layout of the routed chip, with seal ring and fill
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(chip_klayout) klayout -n sg13g2 -zz -r $(chip_klayout)/tech/scripts/sealring.py \
+	    -rd width=$(word 2,$(chip_die)) -rd height=$(word 1,$(chip_die)) -rd output=$(abspath $(teg_chip_work))/seal_ring.gds
+	$(PYTHON_EXE) flow/teg_chip/fill.py $(teg_chip_results)/6_final.gds teg_chip \
+	    --seal-ring $(teg_chip_work)/seal_ring.gds --clear-cells teg_target 'RM_IHPSG13_*'
+	ls -l $(teg_chip_results)/6_final.gds
 
 # FLOORPLAN CHECK
 platform_dir = $(FLOW_HOME)/platforms/ihp-sg13g2

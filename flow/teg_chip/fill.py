@@ -1,0 +1,196 @@
+import argparse
+import fnmatch
+import multiprocessing
+import os
+
+import klayout.db as db
+
+# LAYERS
+# name: (layer number, space between fill shapes um, passes of (square um, pitch um,
+# distance to other shapes um)). The second pass reaches gaps between wires. Metal4 and
+# Metal5 are nearly empty inside the partitions, so their squares are kept smaller there to
+# stay under the 75% window limit.
+METALS = {
+    "Metal1": (8, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5)]),
+    "Metal2": (10, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5)]),
+    "Metal3": (30, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5)]),
+    "Metal4": (50, 0.5, [(2.0, 2.8, 1.0), (1.0, 1.5, 0.5)]),
+    "Metal5": (67, 0.5, [(2.0, 2.8, 1.0), (1.0, 1.5, 0.5)]),
+    "TopMetal1": (126, 3.5, [(6.0, 9.5, 3.5)]),
+    "TopMetal2": (134, 3.5, [(6.0, 9.5, 3.5)]),
+}
+
+ACTIV, GATPOLY, CONT, PSD, NSD_BLOCK, SALBLOCK = (1, 0), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0)
+NWELL, NBULAY, PWELL_BLOCK, TRANS = (31, 0), (32, 0), (46, 21), (26, 0)
+EDGE_SEAL, PASSIV, BOND_PAD, NO_METAL_FILL = (39, 0), (9, 0), (41, 0), (160, 0)
+FILL, NO_FILL, SLIT = 22, 23, 24
+
+# Activ squares with a GatPoly bar in the gap to their right. The bar stays 0.3 um clear of
+# the Activ fill, since poly that touches it would need a 0.18 um end cap (GFil.j).
+ACTIV_SQUARE, ACTIV_PITCH = 3.0, 4.3
+POLY_BAR = (ACTIV_SQUARE + 0.3, 0.0, ACTIV_SQUARE + 1.0, ACTIV_SQUARE)
+
+SEAL_MARGIN = 6.0      # from the ring's inner edge, over Seal.b's 4.9 um
+EDGE_MARGIN = 1.0      # from a block's outline
+OUTLINE_MARGIN = 1.0   # from the outline of a cell that metal fill keeps clear of
+PAD_MARGIN = 10.0      # from passivation openings and bond pads
+TILE = 300.0
+
+
+def parse():
+    parser = argparse.ArgumentParser(description="Seal ring and density fill in the top cell of a GDS.")
+    parser.add_argument("gds")
+    parser.add_argument("top")
+    parser.add_argument("--output", help="default: rewrite the input")
+    parser.add_argument("--seal-ring", help="GDS of the kit's seal ring, placed at the origin")
+    parser.add_argument("--clear-cells", nargs="*", default=[],
+                        help="cells (patterns) whose outlines metal fill keeps clear of, on each layer that they draw")
+    parser.add_argument("--no-front-end", action="store_true", help="metal fill only")
+    parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--top-metal", default="TopMetal2", choices=list(METALS), help="highest metal to fill")
+    return parser.parse_args()
+
+
+def region(cell, layer, box=None):
+    """Every shape on the layer at or below the cell, flat, near the box."""
+    index = cell.layout().find_layer(*layer)
+    if index is None:
+        return db.Region()
+    shapes = cell.begin_shapes_rec_touching(index, box) if box else cell.begin_shapes_rec(index)
+    return db.Region(shapes)
+
+
+args = parse()
+layout = db.Layout()
+layout.read(args.gds)
+top = layout.cell(args.top)
+if top is None:
+    raise SystemExit(f"fill.py: {args.gds} has no cell {args.top}")
+dbu = layout.dbu
+um = lambda value: round(value / dbu)
+
+# EARLIER RUN
+# Fill and the ring are removed first, so that a second run writes the same file.
+ring_name = f"{args.top}_seal_ring"
+for number, purpose in [(number, FILL) for number, *_ in METALS.values()] + [(ACTIV[0], FILL), (GATPOLY[0], FILL)]:
+    index = layout.find_layer(number, purpose)
+    if index is not None:
+        top.shapes(index).clear()
+if layout.has_cell(ring_name):
+    layout.delete_cell(layout.cell(ring_name).cell_index())
+
+# SEAL RING
+if args.seal_ring:
+    source = db.Layout()
+    source.read(args.seal_ring)
+    ring = layout.create_cell(ring_name)
+    ring.copy_tree(source.top_cell())
+    ring.flatten(True)
+    top.insert(db.CellInstArray(ring.cell_index(), db.Trans()))
+
+# FILL AREA
+# Inside the seal ring when there is one, else inside the block's outline.
+outline = top.bbox()
+area = db.Region(outline.enlarged(-um(EDGE_MARGIN)))
+seal = region(top, EDGE_SEAL)
+if not seal.is_empty():
+    area = seal.merged().holes().sized(-um(SEAL_MARGIN))
+pads = (region(top, PASSIV) - seal.merged().sized(um(PAD_MARGIN))) + region(top, BOND_PAD)
+area -= pads.sized(um(PAD_MARGIN))
+
+# CELL OUTLINES
+# Front-end fill keeps out of every cell. Metal fill keeps out of the named cells (a block
+# that fills itself, a memory) on the layers that they draw.
+def draws(cell, number):
+    index = layout.find_layer(number, 0)
+    return index is not None and not cell.bbox(index).empty()
+
+
+def outlines(box, keep):
+    """Outlines of the cells near the box that the fill keeps out of."""
+    found = db.Region()
+    for instance in top.each_overlapping_inst(box):
+        if instance.cell.name != ring_name and keep(instance.cell):
+            found.insert(instance.bbox())
+    return found
+
+
+clear_cells = lambda cell: any(fnmatch.fnmatch(cell.name, pattern) for pattern in args.clear_cells)
+front_end_clear = (lambda cell: True, 1.5)
+metal_clear = {name: (lambda cell, number=number: clear_cells(cell) and draws(cell, number), OUTLINE_MARGIN)
+               for name, (number, *_) in METALS.items()}
+
+# KEEP-OUTS
+# (layer, distance um) for each pass. Every purpose of a metal counts, with fill and slits
+# of the cells below.
+metals = list(METALS)[:list(METALS).index(args.top_metal) + 1]
+jobs = []
+for name in metals:
+    number, fill_space, passes = METALS[name]
+    trans_space = 4.9 if name.startswith("Top") else 1.0
+    for square, pitch, distance in passes:
+        blocks = [((number, purpose), distance) for purpose in (0, 2, SLIT)] + [((number, FILL), fill_space),
+                  ((number, NO_FILL), 0.0), (NO_METAL_FILL, 0.0), (TRANS, trans_space)]
+        jobs.append((name, (number, FILL), (0.0, 0.0, square, square), pitch, blocks, metal_clear[name]))
+
+front_end = [(ACTIV, 1.1), (GATPOLY, 1.1), (CONT, 1.1), (PSD, 1.1), (NSD_BLOCK, 1.1), (SALBLOCK, 1.1),
+             (NWELL, 1.1), (NBULAY, 1.1), (PWELL_BLOCK, 1.5), (TRANS, 1.1)]
+front_end_fill = [((ACTIV[0], NO_FILL), 0.0), ((GATPOLY[0], NO_FILL), 0.0)]
+if not args.no_front_end:
+    jobs += [("Activ", (ACTIV[0], FILL), (0.0, 0.0, ACTIV_SQUARE, ACTIV_SQUARE), ACTIV_PITCH,
+              front_end + front_end_fill, front_end_clear),
+             ("GatPoly", (GATPOLY[0], FILL), POLY_BAR, ACTIV_PITCH,
+              front_end + front_end_fill, front_end_clear)]
+
+# FILL
+# Tile by tile, the room left by every keep-out is filled on a grid fixed to the origin. A
+# shape belongs to the tile that holds its lower left corner, so none is lost or doubled at
+# tile edges. Each layer is filled in a process of its own, forked from this one.
+def fill(group):
+    added = {}
+    for name, target, square, pitch, blocks, clear in groups[group]:
+        left, bottom, right, top_edge = (um(value) for value in square)
+        width, height, step = right - left, top_edge - bottom, um(pitch)
+        shape = layout.create_cell("fill_shape")
+        shape.shapes(layout.layer(*target)).insert(db.Box(0, 0, width, height))
+        holder = layout.create_cell("fill_holder")
+        reach = um(max(distance for _, distance in blocks) + 1.0)
+        for x in range(outline.left, outline.right, um(TILE)):
+            for y in range(outline.bottom, outline.top, um(TILE)):
+                tile = db.Box(x, y, min(x + um(TILE), outline.right), min(y + um(TILE), outline.top))
+                corners = db.Box(tile.left, tile.bottom, tile.right + width - 1, tile.top + height - 1)
+                room = (area & db.Region(corners)) - outlines(corners.enlarged(reach), clear[0]).sized(um(clear[1]))
+                for layer, distance in blocks:
+                    if room.is_empty():
+                        break
+                    found = region(top, layer, room.bbox().enlarged(reach))
+                    if not found.is_empty():
+                        room -= found.sized(um(distance)) if distance else found
+                if not room.is_empty():
+                    holder.fill_region(room, shape.cell_index(), db.Box(0, 0, width, height), db.Vector(step, 0),
+                                       db.Vector(0, step), db.Point(left, bottom))
+        holder.flatten(False)
+        boxes = [item.box for item in holder.shapes(layout.layer(*target)).each()]
+        top.shapes(layout.layer(*target)).insert(db.Region(boxes))
+        layout.delete_cell(holder.cell_index())
+        layout.delete_cell(shape.cell_index())
+        added.setdefault(target, []).extend((box.left, box.bottom, box.right, box.top) for box in boxes)
+        print(f"{name:10s} {len(boxes):9d} fill shapes, {sum(box.area() for box in boxes) * dbu * dbu / 1e6:.3f} mm2", flush=True)
+    return added
+
+
+groups = {}
+for job in jobs:
+    groups.setdefault(job[0] if job[0] in METALS else "front end", []).append(job)
+with multiprocessing.get_context("fork").Pool(args.threads) as pool:
+    results = pool.map(fill, list(groups), chunksize=1)
+for added in results:
+    for target, boxes in sorted(added.items()):
+        top.shapes(layout.layer(*target)).insert(db.Region([db.Box(*box) for box in boxes]))
+
+# WRITE
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output = args.output or args.gds
+layout.write(output + ".part", options)
+os.replace(output + ".part", output)
