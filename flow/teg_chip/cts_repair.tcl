@@ -12,11 +12,27 @@ estimate_parasitics -placement
 source $::env(TEG_CHIP_DIR)/clock_report.tcl
 report_clock_arrivals slow
 
+# DAC LANES
+# With both corners in one session the forwarded dac_clk takes the slow corner's latency at
+# the fast one too, so the lanes read up to 5.7 ns short of setup and 1.8 ns short of hold
+# here, where each corner alone meets them. Their nets from the launch registers and the
+# forwarding inverter to the pads are kept as placed, and sign-off and check-lane-skew judge
+# them one corner at a time.
+set dac_nets [get_nets -of_objects [get_pins {u_tx.dac_i*/Q u_tx.dac_q*/Q}]]
+foreach pad [get_cells {g_pad_dac*.u_pad_dac_i g_pad_dac*.u_pad_dac_q u_pad_dac_clk}] {
+  lappend dac_nets [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == input"]]
+}
+set_dont_touch $dac_nets
+puts "DAC lane nets kept: [llength $dac_nets]"
+
 # TIMING REPAIR
-# Setup first, then hold at both corners. The setup pass leaves 0.05 ns, because
-# setup reads worse at global route than on the placed tree.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Slew first, then setup, then hold at both corners. The setup pass leaves 0.3 ns, because
+# setup reads about 0.6 ns worse at global route than on the placed tree, and the chip is
+# not repaired again before routing.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_touch $dac_nets
 
 # LEGALISATION
 detailed_placement
