@@ -128,8 +128,11 @@ whose register was not delayed (+0.056 ns before, +0.055 ns after).
 Not run
 -------
 
-- Only the timing group of sign-off was run on the trial layout. DRC, LVS, antennas,
-  routing, placement, equivalence, power and gatesim of it are unchecked.
+- Besides the timing group, sign-off ran placement, antenna, routing, LVS and DRC on the
+  ``eco_trial2`` layout, and all five passed (DRC without density, which the partition's
+  limits do not enable). Equivalence, structure, power, IR drop and gatesim of the new
+  layout are unchecked, and the partition's configuration has no ``[frozen]`` table to
+  hold the round to its changed cells.
 - The first trial (``eco_trial``) ran the repair pass with the script before its routing
   part moved into ``eco_common.tcl``, and the skew pass on its output. The committed
   ``make target-eco TARGET_ECO_VARIANT=eco_trial2`` then ran in one go in 15 minutes on 4 threads
