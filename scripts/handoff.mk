@@ -19,8 +19,7 @@ handoff_chip_in = $(addprefix $(HANDOFF_CHIP_RESULTS)/6_final.,odb gds v spef)
 handoff_lane_in = $(addprefix $(HANDOFF_LANE)/lane_skew.,csv rst)
 
 # MISSING INPUTS
-# The chip flow's own folder is built by its targets. The partition's ECO round needs
-# sign-off's parasitics, so it is never started from here.
+# The flows' own folders are built by their targets.
 ifeq ($(HANDOFF_CHIP_RESULTS),$(call orfs_results,teg_chip))
 $(filter-out %.gds,$(handoff_chip_in)) &:
 	$(MAKE) --no-print-directory chip-final
@@ -32,8 +31,14 @@ $(handoff_chip_in):
 	@echo "FAIL handoff: $@ is missing"; exit 1
 endif
 
+ifeq ($(HANDOFF_TARGET_RESULTS),$(teg_target_work)/results/ihp-sg13g2/teg_target/eco)
+$(handoff_target_in) &:
+	$(MAKE) --no-print-directory target-gds
+	$(MAKE) --no-print-directory target-eco
+else
 $(handoff_target_in):
-	@echo "FAIL handoff: $@ is missing, and make target-eco writes it"; exit 1
+	@echo "FAIL handoff: $@ is missing"; exit 1
+endif
 
 # The chip flow's rule builds the views where it reads them.
 ifneq ($(abspath $(HANDOFF_TARGET_VIEWS)),$(abspath $(teg_chip_views)))
