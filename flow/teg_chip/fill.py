@@ -51,12 +51,12 @@ def parse():
     return parser.parse_args()
 
 
-def region(cell, layer, box=None):
-    """Every shape on the layer at or below the cell, flat, near the box."""
+def region(cell, layer, near=None):
+    """Every shape on the layer at or below the cell, flat, touching the region near."""
     index = cell.layout().find_layer(*layer)
     if index is None:
         return db.Region()
-    shapes = cell.begin_shapes_rec_touching(index, box) if box else cell.begin_shapes_rec(index)
+    shapes = db.RecursiveShapeIterator(cell.layout(), cell, index, near, False) if near else cell.begin_shapes_rec(index)
     return db.Region(shapes)
 
 
@@ -70,9 +70,25 @@ dbu = layout.dbu
 um = lambda value: round(value / dbu)
 
 # EARLIER RUN
-# Fill and the ring are removed first, so that a second run writes the same file.
+# Fill and the ring are removed first, and the file is left as it is when the new ones
+# come out the same, so a second run never changes it.
 ring_name = f"{args.top}_seal_ring"
-for number, purpose in [(number, FILL) for number, *_ in METALS.values()] + [(ACTIV[0], FILL), (GATPOLY[0], FILL)]:
+fill_layers = [(number, FILL) for number, *_ in METALS.values()] + [(ACTIV[0], FILL), (GATPOLY[0], FILL)]
+
+
+def added_shapes():
+    shapes = {}
+    ring = layout.cell(ring_name) if layout.has_cell(ring_name) else None
+    for index, info in zip(layout.layer_indexes(), layout.layer_infos()):
+        if (info.layer, info.datatype) in fill_layers:
+            shapes["fill", info.layer, info.datatype] = db.Region(top.shapes(index))
+        if ring:
+            shapes["ring", info.layer, info.datatype] = db.Region(ring.shapes(index))
+    return {key: value for key, value in shapes.items() if not value.is_empty()}
+
+
+earlier = added_shapes()
+for number, purpose in fill_layers:
     index = layout.find_layer(number, purpose)
     if index is not None:
         top.shapes(index).clear()
@@ -160,10 +176,11 @@ def fill(group):
                 tile = db.Box(x, y, min(x + um(TILE), outline.right), min(y + um(TILE), outline.top))
                 corners = db.Box(tile.left, tile.bottom, tile.right + width - 1, tile.top + height - 1)
                 room = (area & db.Region(corners)) - outlines(corners.enlarged(reach), clear[0]).sized(um(clear[1]))
+                near = room.sized(reach)
                 for layer, distance in blocks:
                     if room.is_empty():
                         break
-                    found = region(top, layer, room.bbox().enlarged(reach))
+                    found = region(top, layer, near)
                     if not found.is_empty():
                         room -= found.sized(um(distance)) if distance else found
                 if not room.is_empty():
@@ -189,6 +206,11 @@ for added in results:
         top.shapes(layout.layer(*target)).insert(db.Region([db.Box(*box) for box in boxes]))
 
 # WRITE
+now = added_shapes()
+same = now.keys() == earlier.keys() and all((now[key] ^ earlier[key]).is_empty() for key in now)
+if same and args.output in (None, args.gds):
+    print(f"fill.py: {args.gds} already holds this seal ring and fill")
+    raise SystemExit(0)
 options = db.SaveLayoutOptions()
 options.gds2_write_timestamps = False
 output = args.output or args.gds
