@@ -8,8 +8,8 @@ import klayout.db as db
 # LAYERS
 # name: (layer number, space between fill shapes um, passes of (square um, pitch um,
 # distance to other shapes um)). The second pass reaches gaps between wires. Metal4 and
-# Metal5 are nearly empty inside the partitions, so their squares are kept smaller there to
-# stay under the 75% window limit.
+# Metal5 get smaller squares, because they are nearly empty inside the partitions and
+# larger squares would take those windows close to the 75% limit.
 METALS = {
     "Metal1": (8, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5)]),
     "Metal2": (10, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5)]),
