@@ -111,6 +111,11 @@ partitions' east blocks and banks, which keep their own Metal2 free of fill.
 Not checked
 -----------
 
+- The kit's main and extra rules had not finished when this record was written. After 43
+  minutes the first extra part held 19.6 GB, and the main deck's runs had not started. The
+  run goes on in ``build/chip_gds/signoff``. No rule count is given here for them, nor for
+  the check that the GDS holds the database, which reports with them.
+
 - The partition's flow does not fill its layout yet, and the partition has not been signed
   off on a filled GDS. Until it has, the chip's sign-off cannot take the partition as a
   checked block, and its DRC reads the partition's inside too.
