@@ -2,7 +2,7 @@ teg_chip: seal ring and density fill
 ====================================
 
 The chip's GDS stage now ends with a seal ring and fill. ``make chip-gds`` runs the kit's
-``sealring.py`` for the 3060 x 4284 um die and then ``flow/teg_chip/fill.py`` on the
+``sealring.py`` for the 3060 x 4284 um die and then ``flow/common/fill.py`` on the
 merged ``6_final.gds``, in place. The ring is one flat cell (``teg_chip_seal_ring``)
 placed once in ``teg_chip``. Its metal runs 32.2 to 36.4 um from the die edge, inside a
 passivation ring from 25 um, so it clears the pad ring at 140 um. All fill is drawn as

@@ -73,7 +73,7 @@ chip_klayout = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 chip-gds: chip-final $(teg_chip_work)/stamps/gds.done ## layout of the routed chip, with seal ring and fill
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(chip_klayout) klayout -n sg13g2 -zz -r $(chip_klayout)/tech/scripts/sealring.py \
 	    -rd width=$(word 2,$(chip_die)) -rd height=$(word 1,$(chip_die)) -rd output=$(abspath $(teg_chip_work))/seal_ring.gds
-	$(PYTHON_EXE) flow/teg_chip/fill.py $(teg_chip_results)/6_final.gds teg_chip \
+	$(PYTHON_EXE) flow/common/fill.py $(teg_chip_results)/6_final.gds teg_chip \
 	    --seal-ring $(teg_chip_work)/seal_ring.gds --clear-cells teg_target 'RM_IHPSG13_*'
 	ls -l $(teg_chip_results)/6_final.gds
 

@@ -139,6 +139,17 @@ target-eco-skew: ## useful skew on the repaired teg_target, against its own extr
 target-eco: ## the repair round and useful skew on the routed teg_target, then its final report and GDS
 	$(MAKE) --no-print-directory target-eco-repair target-eco-skew
 	$(call orfs,teg_target,FLOW_VARIANT=$(TARGET_ECO_VARIANT) do-6_report do-gds)
+	$(MAKE) --no-print-directory target-fill
 	ln -sf results/ihp-sg13g2/teg_target/$(TARGET_ECO_VARIANT)/6_final.odb $(teg_target_work)/teg_target.$(TARGET_ECO_VARIANT).odb
 	grep -A4 -E '^ECO' $(teg_target_work)/logs/ihp-sg13g2/teg_target/$(TARGET_ECO_VARIANT)/6_0_eco.log
 	grep -E '^ECO skew' $(teg_target_work)/logs/ihp-sg13g2/teg_target/$(TARGET_ECO_VARIANT)/6_0_eco_skew.log
+
+# FILL
+# The chip's density windows are 800 um wide, so over a 740 um tall partition they read
+# mostly the partition's own metal. Its GDS takes metal fill in its top cell, clear of the
+# banks on the layers that they draw. Activ is dense enough from the cells.
+.PHONY: target-fill
+target-fill: ## metal density fill in the top cell of the partition's ECO layout
+	$(PYTHON_EXE) flow/common/fill.py $(teg_target_eco_results)/6_final.gds teg_target \
+	    --no-front-end --top-metal TopMetal1 --clear-cells 'RM_IHPSG13_*' --threads $(NUM_CORES)
+	ls -l $(teg_target_eco_results)/6_final.gds
