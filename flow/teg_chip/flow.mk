@@ -112,3 +112,9 @@ check-floorplan-bad: ## the floorplan check on a floorplan with known faults, wh
 
 chip-early: chip-place ## signoff's early checks on the placed chip
 	signoff run signoff/teg_chip.toml --early $(teg_chip_work)/teg_chip.place.odb
+
+.PHONY: chip-picture
+chip-picture: chip-final ## runs/teg_chip_routed.png from the routed chip
+	PICTURE_ODB=$(teg_chip_results)/6_final.odb PICTURE_BOXES=$(teg_chip_work)/boxes.txt \
+	    openroad -no_init -no_splash -exit flow/common/picture_boxes.tcl >/dev/null
+	$${PYTHON_EXE:-python3} flow/common/picture.py $(teg_chip_work)/boxes.txt runs/teg_chip_routed.png
