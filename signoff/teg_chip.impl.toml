@@ -90,3 +90,46 @@ output_ns = [0.0, 10.0]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_adc_to_core", "scan_lockup_spi_to_adc"]
+reason = "lockup latches where chain 3 changes clock tree in shift (sg13g2_dllrq_1, RESET_B tied high); they pass shift data only and are transparent while the launching clock is low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge_toggle", "u_rx.overflow", "u_rx.u_fifo.rd_bin[3]", "u_rx.u_fifo.rd_gray", "u_rx.u_fifo.wr_bin[3]", "u_rx.u_fifo.wr_gray", "u_spi.request_toggle", "u_stream.stream_go", "u_tx.u_fifo.rd_bin[5]", "u_tx.u_fifo.rd_gray", "u_tx.u_fifo.wr_bin[5]", "u_tx.u_fifo.wr_gray", "u_tx.underrun"]
+reason = "Gray pointers of both FIFOs, whose top bit is the binary count's own register, the request and acknowledge toggles, stream-go and the sticky overflow and underrun flags, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx.u_fifo.g_entry[*].word", "u_tx.u_fifo.g_entry[*].word"]
+to = ["u_rx.word", "u_tx.dac_i", "u_tx.dac_q"]
+reason = "FIFO words are read only once the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.request_write", "u_spi.request_address", "u_spi.request_data", "u_regs.acknowledge_data"]
+to = ["u_regs.access_write", "u_regs.access_address", "u_regs.access_data", "u_spi.read_word"]
+reason = "the held SPI command and write data are taken once the synchronised request toggle changes, and the held read data once the synchronised acknowledge toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_adc_reset_sync.first_stage", "u_adc_reset_sync.second_stage", "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the chip reset into the core_clk and adc_dco reset synchronisers, asserted at once and released on the domain's clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.edge_count", "u_spi.read_word", "u_spi.request_address", "u_spi.request_data", "u_spi.request_toggle", "u_spi.request_write", "u_spi.shift", "u_spi.u_sync_acknowledge.first_stage", "u_spi.u_sync_acknowledge.q"]
+modes = ["func"]
+reason = "spi_sck runs only inside frames and the host waits 1 us after rst_n rises before its first frame, so the SPI registers leave reset with their clock stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rx.captured[25]", "scan_lockup_adc_to_core"]
+to = ["u_target2.scan_in", "u_target3.scan_in"]
+reason = "scan links into partitions 2 and 3, which carry data only in shift, where one clock drives both ends; in func scan_en holds the partitions' first scan flops on their functional input"
