@@ -93,14 +93,25 @@ module teg_rx (
     word <= fifo_word;
   end
 
+  // OFFSET COPY
+  // The offset register sits in the north band, far from this column, so the
+  // subtraction takes a local copy. A write reaches the samples one cycle later.
+  logic [15:0] offset_copy_i;
+  logic [15:0] offset_copy_q;
+
+  always_ff @(posedge core_clk) begin
+    offset_copy_i <= offset_i;
+    offset_copy_q <= offset_q;
+  end
+
   // OFFSET AND SATURATION
   logic signed [16:0] difference_i;
   logic signed [16:0] difference_q;
   logic        [15:0] limited_i;
   logic        [15:0] limited_q;
 
-  assign difference_i = {word[24], word[24:13], 4'b0000} - {offset_i[15], offset_i};
-  assign difference_q = {word[11], word[11:0], 4'b0000} - {offset_q[15], offset_q};
+  assign difference_i = {word[24], word[24:13], 4'b0000} - {offset_copy_i[15], offset_copy_i};
+  assign difference_q = {word[11], word[11:0], 4'b0000} - {offset_copy_q[15], offset_copy_q};
 
   always_comb begin
     limited_i = difference_i[15:0];
