@@ -30,9 +30,9 @@ sdc = ["constraints/teg_chip.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out*", "u_target2/scan_in", "u_target3/scan_in"]
 stage = "layout"
-reason = "top registers become scan flops at the floorplan and the four chains are stitched through the partitions after global placement, so the synthesised netlist ties scan_out low"
+reason = "top registers become scan flops at the floorplan and the four chains are stitched through the partitions after global placement, so the synthesised netlist ties scan_out low and feeds partitions 2 and 3 their scan inputs from the pads, where the chains run through top segments first"
 
 # The grid is fed at the core supply pads themselves, on the strap that lands on each
 # pad's own supply pin: TopMetal2 on every VDD pad and on the west and east VSS pads,

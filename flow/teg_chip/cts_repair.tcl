@@ -26,11 +26,12 @@ set_dont_touch $dac_nets
 puts "DAC lane nets kept: [llength $dac_nets]"
 
 # TIMING REPAIR
-# Slew first, then setup, then hold at both corners. The setup pass leaves 0.3 ns, because
-# setup reads about 0.6 ns worse at global route than on the placed tree, and the chip is
-# not repaired again before routing.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+# Slew first, then setup, then hold at both corners. The setup pass leaves 0.5 ns, because
+# setup read up to 1.1 ns worse on the extracted route than on the placed tree, and the
+# chip is not repaired again before routing. The load margin covers the parameter bus,
+# whose routed wires to the four partitions came out 10% over the limit.
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 0.5 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch $dac_nets
 

@@ -45,8 +45,8 @@ proc clock_chain {name delays x y input} {
 
 set core_root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
 
-# Sinks by area, in um on the die. The spi_sck mux stays on the pad's net, as ahead of
-# the stock tree, so that scan_in[3] keeps its hold in shift.
+# Sinks by area, in um on the die. The spi_sck mux takes core_clk in shift from the north
+# band's tap, below.
 set core_sinks {north {} east {} west {} target {}}
 foreach iterm [$core_root getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -108,6 +108,12 @@ foreach {area feed} [list north $trunk_column east $trunk_middle west $trunk_cha
   lappend core_tap_nets [$tap getName]
   puts [format "core_clk tap %s: %d sinks at %.0f, %.0f" $area $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
+
+# In shift the SPI registers hang on the north band's delay gate, so that they sit with the
+# top's registers rather than 1.8 ns ahead of them (the port registers' spread at sign-off).
+set spi_mux_core [[$block findInst u_spi_clock_mux.u_mux] findITerm A1]
+$spi_mux_core disconnect
+$spi_mux_core connect [$block findNet clk_tap_north_delay0]
 
 # ADC_DCO TRUNK
 # The clock mux goes beside the adc_dco pad and the trunk runs east along the middle

@@ -133,4 +133,23 @@ connect_by_abutment
 # the supply pads.
 place_bondpad -bond bondpad_70x70 [get_cells -filter "ref_name =~ sg13g2_IOPad*" *] \
   -offset {5.0 -70.0}
+
+# Signals stay at or below TopMetal1, which carries the bond pad too, so each signal port's
+# terminal moves down from TopMetal2. The supplies keep theirs on TopMetal2.
+set terminal_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set terminal [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $terminal $terminal_layer {*}$box
+    }
+    $terminal setPlacementStatus $status
+  }
+}
 remove_io_rows

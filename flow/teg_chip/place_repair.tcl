@@ -6,6 +6,15 @@
 set setup_margin 0.1
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+
+# TEST CONTROLS
+# The repair passes over nets under case analysis, which left scan_en driving every scan
+# flop of the top straight from its pad (100 ns of slew at sign-off). scan_en and test_mode
+# are repaired with their case analysis lifted.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Repair can string rebuffer cells one behind another on a side path. Those chains are

@@ -18,6 +18,7 @@ report_tns -min -digits 3
 report_checks -path_delay min -group_path_count 10 -format end -digits 3
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
+repair_design -slew_margin 30 -cap_margin 30
 
 # LEGALISATION
 detailed_placement
