@@ -140,10 +140,11 @@ bound_crossing [get_clocks core_clk] [get_cells {u_spi.u_sync_acknowledge.first_
 bound_crossing [get_cells {u_regs.acknowledge_data*}] [get_clocks spi_sck]
 
 # SCAN LINKS
-# With scan_en low the chains carry nothing. Three links join registers of different
-# trees: the falling-edge head of chain 2 into partition 2, and the two lockup latches
-# at the head of chain 3. Shift mode times them, and here they keep the crossing bound.
-# They exist once the chains are stitched after placement, which the latches show.
+# With scan_en low the chains carry nothing. The falling-edge head of chain 2 into
+# partition 2 joins two trees, so shift mode times it, and here it keeps the crossing
+# bound. The lockup latches at the head of chain 3 start no path of their own, since the
+# timer reads them as transparent. The links exist once the chains are stitched after
+# placement, which the latches show.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
     # Falling-edge adc_dco registers shift into partition 2's chain. The link is named
@@ -153,10 +154,6 @@ if {[llength $lockup_latches]} {
         -to [get_clocks core_clk]]
     set_max_delay $crossing_bound -ignore_clock_latency {*}$link_into_partition
     set_false_path -hold {*}$link_into_partition
-
-    # Lockup latches launch only shift data into the next tree.
-    set_max_delay $crossing_bound -ignore_clock_latency -from $lockup_latches
-    set_false_path -hold -from $lockup_latches
 }
 
 # SCAN OUTPUTS
