@@ -30,3 +30,4 @@ record,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 013_teg_chip_partial_signoff,2026-12-24,teg_chip,route,-0.794,,-3.065,0,,,sign-off grid slack power and ir on the routed chip of record 010; IR 0.70% with the partitions at 40.7 mW each
 014_teg_target_useful_skew,2026-12-24,teg_target,eco,0.055,0.000,0.103,,,1054067,sign-off timing on the trial variant eco_trial: own extraction at both corners equal to sign-off's; three Farrow sum registers clocked about 0.09 ns later by a buf_1 each; 3 hold buffers; east block 61.2%
 014_teg_chip_seal_fill,2026-12-24,teg_chip,gds,,,,,,,seal ring and fill on the route010 copy with the partitions filled by the same script; kit density deck 0 markers (Activ 37.0% Metal2 42.8% TopMetal2 44.8%); main and extra DRC decks not finished
+015_teg_target_signoff_pass,2026-12-24,teg_target,signoff,0.055,0.000,0.103,0,0,451466,SIGNOFF PASS on the rebuilt and filled ECO layout: 28 checks pass; power 40.69 mW
