@@ -157,11 +157,10 @@ if {[llength $lockup_latches]} {
 }
 
 # SCAN OUTPUTS
-# In operation scan_out shows the chains' last core_clk registers, which nobody samples.
-# Each output is timed at its pin against a strobe 2 ns after the next edge of core_clk
-# at the pins, which a path through the tree, the chain's end and an output pad meets.
-set_output_delay -clock core_clk -max -2.0 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -2.0 [get_ports {scan_out[*]}]
+# scan_en holds each scan output low through its gate in operation, so the outputs carry
+# no path here. They keep the budget at their pins that every output has.
+set_output_delay -clock core_clk -max 2.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # CHIP RESET
 # rst_n is asynchronous to every clock. It clears the reset synchronisers and the SPI

@@ -363,7 +363,7 @@ foreach net [$block getNets] {
 check top_supply [expr {$top_straps > 0}] "$top_straps grid shapes on $top_supply_layer"
 
 # SCAN CHAINS
-# Chain j is followed back from scan_out[j] through the pads, buffers, inverters, lockup
+# Chain j is followed back from scan_out[j] through the pads, its output gate, buffers, inverters, lockup
 # latches, scan flops (Q from SCD) and partition j (scan_out from scan_in) to scan_in[j].
 proc driver_of { net } {
     foreach iterm [$net getITerms] {
@@ -419,6 +419,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
             dict set on_chain [$inst getName] $chain
             incr flops
             set net [[$inst findITerm SCD] getNet]
+        } elseif {[string match scan_out_gate_* [$inst getName]]} {
+            set net [[$inst findITerm A] getNet]
         } elseif {[string match sg13g2_dl* $master]} {
             incr latches
             set net [[$inst findITerm D] getNet]

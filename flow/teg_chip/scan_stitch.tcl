@@ -226,7 +226,17 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
       odb::dbNet_destroy $old_net
     }
   }
-  $pad_in connect $link
+
+  # In operation scan_en holds the pad low through a gate, so the output is still and
+  # carries no timing path outside shift.
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] scan_out_gate_$chain]
+  $gate setLocation {*}[[[driver_of $link] getInst] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $link
+  [$gate findITerm B] connect [[[pad_on_port scan_en] findITerm p2c] getNet]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm X] connect $gated
+  $pad_in connect $gated
   puts "Chain $chain: [llength $elements] elements from scan_in\[$chain\] to scan_out\[$chain\]."
 }
 close $order

@@ -118,7 +118,7 @@ class Level:
                 chain["latches"] += 1
                 chain["inverted"] ^= pin == "Q_N"
                 bit = self.pin_bit(cell, "D")
-            elif PASS_THROUGH.match(kind):
+            elif PASS_THROUGH.match(kind) or cell.startswith("scan_out_gate_"):
                 bit = self.pin_bit(cell, "A")
             elif INVERTER.match(kind):
                 chain["inverted"] ^= 1
