@@ -140,20 +140,19 @@ bound_crossing [get_clocks core_clk] [get_cells {u_spi.u_sync_acknowledge.first_
 bound_crossing [get_cells {u_regs.acknowledge_data*}] [get_clocks spi_sck]
 
 # SCAN LINKS
-# With scan_en low the chains carry nothing. The falling-edge head of chain 2 into
-# partition 2 joins two trees, so shift mode times it, and here it keeps the crossing
-# bound. The lockup latches at the head of chain 3 start no path of their own, since the
-# timer reads them as transparent. The links exist once the chains are stitched after
-# placement, which the latches show.
-set lockup_latches [get_cells -quiet scan_lockup_*]
-if {[llength $lockup_latches]} {
-    # Falling-edge adc_dco registers shift into partition 2's chain. The link is named
-    # through the partition's pin, which is its endpoint where the partition is a macro
-    # and a pass-through pin where it is read flat.
-    set link_into_partition [list -from [get_clocks adc_dco] -through [get_pins u_target2/scan_in] \
-        -to [get_clocks core_clk]]
-    set_max_delay $crossing_bound -ignore_clock_latency {*}$link_into_partition
-    set_false_path -hold {*}$link_into_partition
+# With scan_en low the chains carry nothing. Two links join adc_dco registers to the head
+# of a partition's chain: the falling-edge capture registers into partition 2, and the
+# lockup latch at the head of chain 3 into partition 3. Shift mode times them, and here
+# they keep the crossing bound. Each is named through the partition's pin, which is its
+# endpoint where the partition is a macro and a pass-through pin where it is read flat.
+# The links exist once the chains are stitched after placement, which the latches show.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+    foreach partition {u_target2 u_target3} {
+        set link_into_partition [list -from [get_clocks adc_dco] \
+            -through [get_pins $partition/scan_in] -to [get_clocks core_clk]]
+        set_max_delay $crossing_bound -ignore_clock_latency {*}$link_into_partition
+        set_false_path -hold {*}$link_into_partition
+    }
 }
 
 # SCAN OUTPUTS
