@@ -32,6 +32,12 @@ puts "DAC lane nets kept: [llength $dac_nets]"
 # whose routed wires to the four partitions came out 10% over the limit.
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.5 -repair_tns 100
+
+# The repair strung 40 rebuffer cells one behind another into u_sequencer.waiting and
+# then missed it by 0.5 ns. Chains go, and a second pass repairs without new buffers.
+source $::env(TEG_CHIP_DIR)/../teg_target/rebuffer_chains.tcl
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.5 -skip_buffering -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch $dac_nets
 

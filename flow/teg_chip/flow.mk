@@ -14,7 +14,8 @@ teg_chip_sdc = constraints/teg_chip.func.sdc constraints/teg_chip.shift.sdc
 teg_chip_synth_inputs = $(teg_chip_rtl) $(teg_chip_view_files) $(or $(CHIP_SDC),constraints/teg_chip.func.sdc)
 teg_chip_floorplan_inputs = $(addprefix flow/teg_chip/,tracks.tcl pad_ring.tcl floorplan.tcl macros.tcl pdn.tcl pad_straps.tcl)
 teg_chip_place_inputs = $(addprefix flow/teg_chip/,regions.tcl scan_stitch.tcl join_regions.tcl place_repair.tcl)
-teg_chip_cts_inputs = $(addprefix flow/teg_chip/,cts_setup.tcl cts_repair.tcl clock_report.tcl shift_hold.tcl) $(teg_chip_sdc)
+teg_chip_cts_inputs = $(addprefix flow/teg_chip/,cts_setup.tcl cts_repair.tcl clock_report.tcl shift_hold.tcl) $(teg_chip_sdc) \
+	flow/teg_target/rebuffer_chains.tcl
 teg_chip_orfs_cts = do-cts run RUN_SCRIPT=$(ROOT)/flow/teg_chip/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 	TEG_CHIP_SHIFT_SDC=$(ROOT)/constraints/teg_chip.shift.sdc
 teg_chip_grt_inputs = flow/teg_chip/fastroute.tcl
