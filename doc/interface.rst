@@ -60,7 +60,7 @@ Port               Dir   Function
 ``test_mode``      in    0 in operation; 1 selects scan and bypasses generated resets
 ``scan_en``        in    0 in operation; 1 shifts the scan chains
 ``scan_in[3:0]``   in    scan chain inputs (0 in operation)
-``scan_out[3:0]``  out   scan chain outputs
+``scan_out[3:0]``  out   scan chain outputs (0 while ``scan_en`` is 0)
 =================  ====  =====================================================
 
 ``test_mode`` and ``scan_en`` must be low in operation. The supply pads are listed in

@@ -916,9 +916,9 @@ Chain   Order from ``scan_in`` to ``scan_out``
 ======  ====================================================================================
 0       ``u_target0``, top ``core_clk`` segment
 1       ``u_target1``, top ``core_clk`` segment
-2       26 ADC capture registers (falling edge), ``u_target2``, top ``core_clk`` segment,
-        lockup latch, ``adc_dco`` segment
-3       ``u_target3``, top ``core_clk`` segment, lockup latch, ``spi_sck`` segment
+2       26 ADC capture registers (falling edge), ``u_target2``, top ``core_clk`` segment
+3       ``spi_sck`` segment, lockup latch, ``adc_dco`` segment, lockup latch, ``u_target3``,
+        top ``core_clk`` segment
 ======  ====================================================================================
 
 - The top's ``core_clk`` registers are split so that the four chains are of about equal
@@ -929,6 +929,8 @@ Chain   Order from ``scan_in`` to ``scan_out``
   edges of ``u_target2`` the chain has half a cycle (20 ns) of hold margin.
 - Each segment on another tree follows a lockup latch, transparent while the preceding
   segment's clock is low, so the skew between the trees in shift cannot break hold.
+- Every chain ends on a ``core_clk`` register, and each ``scan_out`` leaves through a gate
+  that ``scan_en`` holds low in operation.
 - The banks and tables are not in the chains.
 - Each partition's chain is inserted when it is hardened. The top stitches the chains.
 
