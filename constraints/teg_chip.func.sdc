@@ -143,13 +143,18 @@ bound_crossing [get_cells {u_regs.acknowledge_data*}] [get_clocks spi_sck]
 # With scan_en low the chains carry nothing. Two links join adc_dco registers to the head
 # of a partition's chain: the falling-edge capture registers into partition 2, and the
 # lockup latch at the head of chain 3 into partition 3. Shift mode times them, and here
-# they keep the crossing bound. Each is named through the partition's pin, which is its
-# endpoint where the partition is a macro and a pass-through pin where it is read flat.
-# The links exist once the chains are stitched after placement, which the latches show.
+# they keep the crossing bound. The partition's pin is the link's endpoint where the
+# partition is a macro, and a pass-through pin where it is read flat. The links exist
+# once the chains are stitched after placement, which the latches show.
+set partition_is_macro [llength [get_lib_cells -quiet */teg_target]]
 if {[llength [get_cells -quiet scan_lockup_*]]} {
     foreach partition {u_target2 u_target3} {
-        set link_into_partition [list -from [get_clocks adc_dco] \
-            -through [get_pins $partition/scan_in] -to [get_clocks core_clk]]
+        if {$partition_is_macro} {
+            set link_into_partition [list -from [get_clocks adc_dco] -to [get_pins $partition/scan_in]]
+        } else {
+            set link_into_partition [list -from [get_clocks adc_dco] \
+                -through [get_pins $partition/scan_in] -to [get_clocks core_clk]]
+        }
         set_max_delay $crossing_bound -ignore_clock_latency {*}$link_into_partition
         set_false_path -hold {*}$link_into_partition
     }

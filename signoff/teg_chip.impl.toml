@@ -29,10 +29,10 @@ name = "shift"
 sdc = ["constraints/teg_chip.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_out*", "u_target2/scan_in", "u_target3/scan_in"]
+hold = { scan_en = 0, "u_target2/scan_in" = 0, "u_target3/scan_in" = 0 }
+ports = ["scan_out*"]
 stage = "layout"
-reason = "top registers become scan flops at the floorplan and the four chains are stitched through the partitions after global placement, so the synthesised netlist ties scan_out low and feeds partitions 2 and 3 their scan inputs from the pads, where the chains run through top segments first"
+reason = "top registers become scan flops at the floorplan and the four chains are stitched through the partitions after global placement, so the synthesised netlist ties scan_out low and feeds partitions 2 and 3 their scan inputs from the pads; the stitched chains reach those two partitions through top segments, and a partition reads its scan input only at its first scan flop, whose SCE is scan_en"
 
 # The grid is fed at the core supply pads themselves, on the strap that lands on each
 # pad's own supply pin: TopMetal2 on every VDD pad and on the west and east VSS pads,
@@ -68,16 +68,16 @@ name = ["u_pad_spi_miso/pad", "g_pad_scan_out*.u_pad_scan_out/pad"]
 reason = "the 5 pF board load is above the output pad's Liberty limit, while its tables reach 30 pF"
 
 # In shift the tester strobes the functional outputs on the scan pins' budget and changes
-# the functional inputs from 2 ns after its clock edge.
+# the functional inputs from 5 ns after its clock edge.
 [[timing.port]]
 name = "adc_*"
 modes = ["shift"]
-input_ns = [2.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = "spi_*"
 modes = ["shift"]
-input_ns = [2.0, 10.0]
+input_ns = [5.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]

@@ -17,7 +17,9 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_checks -path_delay min -group_path_count 10 -format end -digits 3
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
+# The margin is twice the tree stage's, because a scan input held at 0.05 ns here read
+# -0.007 ns at sign-off's fast corner.
+repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -setup_margin 0.0
 repair_design -slew_margin 30 -cap_margin 30
 
 # LEGALISATION

@@ -2,8 +2,10 @@ source [file dirname [info script]]/corner.tcl
 
 # FLAT DESIGN
 # The chip's netlist with every u_target<j> linked to the partition's netlist, and each
-# level's parasitics, the partition's once for each copy. The parasitics are read again
-# after the constraints, because a set_load that follows them is timed wrongly until then.
+# level's parasitics, the partition's once for each copy. The parasitics are read after
+# the constraints only, because a set_load that follows them is timed wrongly until they
+# are read again, and SPEF read both before and after the constraints counted the
+# partitions' wire capacitance twice.
 proc read_flat {corner chip target sdc tree} {
     foreach level [list $chip $target] {
         require_file $level/netlist.v "netlist"
@@ -25,7 +27,6 @@ proc read_flat {corner chip target sdc tree} {
         }
     }
 
-    read_parasitics $chip $target
     read_mode $sdc $tree
     read_parasitics $chip $target
 }
