@@ -47,6 +47,7 @@ export MACRO_PLACEMENT_TCL = $(TEG_CHIP_DIR)/macros.tcl
 export MAKE_TRACKS = $(TEG_CHIP_DIR)/tracks.tcl
 export PDN_TCL = $(TEG_CHIP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TEG_CHIP_DIR)/pad_straps.tcl
+export TAPCELL_TCL = $(TEG_CHIP_DIR)/rows.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TEG_CHIP_DIR)/regions.tcl

@@ -12,7 +12,7 @@ teg_chip_results = $(call orfs_results,teg_chip)
 teg_chip_sdc = constraints/teg_chip.func.sdc constraints/teg_chip.shift.sdc
 
 teg_chip_synth_inputs = $(teg_chip_rtl) $(teg_chip_view_files) $(or $(CHIP_SDC),constraints/teg_chip.func.sdc)
-teg_chip_floorplan_inputs = $(addprefix flow/teg_chip/,tracks.tcl pad_ring.tcl floorplan.tcl macros.tcl pdn.tcl pad_straps.tcl)
+teg_chip_floorplan_inputs = $(addprefix flow/teg_chip/,tracks.tcl pad_ring.tcl floorplan.tcl macros.tcl rows.tcl pdn.tcl pad_straps.tcl)
 teg_chip_place_inputs = $(addprefix flow/teg_chip/,regions.tcl scan_stitch.tcl join_regions.tcl place_repair.tcl)
 teg_chip_cts_inputs = $(addprefix flow/teg_chip/,cts_setup.tcl cts_repair.tcl clock_report.tcl shift_hold.tcl) $(teg_chip_sdc) \
 	flow/teg_target/rebuffer_chains.tcl
