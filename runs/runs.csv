@@ -31,3 +31,5 @@ record,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 014_teg_target_useful_skew,2026-12-24,teg_target,eco,0.055,0.000,0.103,,,1054067,sign-off timing on the trial variant eco_trial: own extraction at both corners equal to sign-off's; three Farrow sum registers clocked about 0.09 ns later by a buf_1 each; 3 hold buffers; east block 61.2%
 014_teg_chip_seal_fill,2026-12-24,teg_chip,gds,,,,,,,seal ring and fill on the route010 copy with the partitions filled by the same script; kit density deck 0 markers (Activ 37.0% Metal2 42.8% TopMetal2 44.8%); main and extra DRC decks not finished
 015_teg_target_signoff_pass,2026-12-24,teg_target,signoff,0.055,0.000,0.103,0,0,451466,SIGNOFF PASS on the rebuilt and filled ECO layout: 28 checks pass; power 40.69 mW
+016_teg_chip_first_signoff,2026-12-24,teg_chip,signoff,-0.721,,-0.235,0,,,first full sign-off run on the own trunks and final partition views: 16 checks pass; structure crossings routing equiv slack electrical clocks sdc exceptions rtl fail; IR 0.53%
+017_teg_chip_second_signoff,2026-12-24,teg_chip,signoff,-0.882,,-0.007,0,185,,second full run: 23 checks pass with LVS; slack on spi_mosi and one scan input; DRC 185 NW.b1 beside the partitions; exceptions and rtl configuration
