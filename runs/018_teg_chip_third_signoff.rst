@@ -28,8 +28,9 @@ scan links' exceptions pass.
 The NW.b1 markers did not move, because the 2.0 um halo of ``rows.tcl`` ended the rows on
 the site grid at 548.4 um, 1.6 um from the partition's outline at 550.0 um, where the
 partition's NWell starts at 550.16 um. The halo is now 2.5 um, and the chip was built
-again for record 019. DRC on this layout was left to run, for the rules it had not reached
-when the rebuild started.
+again for record 019. DRC on this layout was left to run and finished after 27 minutes
+with 3 of its 4 items passing, density among them, and NW.b1 the only failing rule. The
+verdict was SIGNOFF FAIL on drc and slack, with 28 checks passing.
 
 The project's own checks on this layout:
 
