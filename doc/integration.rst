@@ -13,7 +13,8 @@ Views
 
 Every result lands under ``build/``. The flow runs OpenROAD-flow-scripts for each level in
 its own work area, ``build/teg_target`` and ``build/teg_chip``, whose results sit in
-``results/ihp-sg13g2/<level>/base`` below it.
+``results/ihp-sg13g2/<level>/base`` below it. The partition's ECO round writes the variant
+``eco`` beside ``base``, and its final files are the partition's results.
 
 ====================  =========================================  ==================================
 View                  Location                                   Made by
@@ -53,8 +54,12 @@ signed off at the slow and fast corners. The typical views are for estimates onl
 database (the ECO stage when it exists, else the routed one), each corner in a session of
 its own. The flow's parasitics for the views are at nominal RC for every corner, so the
 views' delays are estimates. The LEF blocks TopMetal1 only in the gaps between the supply
-straps, so the top's grid reaches the straps from TopMetal2. The chip level is routed on an
-earlier set of these views and is not yet built again on the final partition.
+straps, so the top's grid reaches the straps from TopMetal2. The chip is built on the views
+of the partition's ECO layout, and its GDS takes that layout, with its metal fill.
+
+``make handoff`` collects every view of both levels, the chip's own LEF and per-corner
+Liberty, the pinout (``doc/pinout.rst``) and the per-lane skew table into
+``build/handoff/``, and checks that they agree on macros and pins.
 
 Partition pins
 --------------
@@ -140,9 +145,10 @@ and ``test_mode`` replaces every generated reset with the ``rst_n`` pad.
 
 In shift the tester changes ``scan_in`` 0 to 10 ns after the ``core_clk`` edge at the
 pads and strobes ``scan_out`` on the same budget. It changes the functional inputs no
-earlier than 2 ns after the edge. No register takes them while ``scan_en`` is 1, and a
-change at the edge itself would need hold buffers on ``spi_mosi`` that its func budget
-from the falling edge of ``spi_sck`` cannot afford. The top repairs shift hold in a session
+earlier than 5 ns after the edge. No register takes them while ``scan_en`` is 1, and an
+earlier change would need hold buffers on ``spi_mosi``, whose registers sit about 4 ns
+behind the pad's edge in shift, that its func budget from the falling edge of ``spi_sck``
+cannot afford. The top repairs shift hold in a session
 of its own after the clock tree, since the tree stage repairs func only. That session adds
 delay on the scan inputs, whose first registers sit up to 2.3 ns behind the pad's edge, and
 on the func crossings, which shift times within one clock.
