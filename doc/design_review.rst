@@ -142,7 +142,7 @@ described and its run is not yet named.
        the north and south into the core ring. Static IR is run with the real pads as
        sources.
      - Static IR drop at the top with the pads as sources and each partition's own power.
-     - sign-off ``ir`` of teg_chip, run record 013
+     - sign-off ``ir`` of teg_chip, run records 013 and 019
    * - 13
      - serious
      - The keep-out left a 32 um strip between the north band and the west column, which had
@@ -172,7 +172,7 @@ described and its run is not yet named.
        insertion at the registers that take ``spi_mosi`` is balanced against the
        pad-to-register delay.
      - Setup and hold of ``spi_mosi`` at both corners with both input delays.
-     - sign-off ``slack`` of teg_chip, run record 013 (fails, listed as open)
+     - sign-off ``slack`` of teg_chip, run record 019 (fails, listed as open)
    * - 24
      - serious
      - A SET written before a soft reset but not yet committed stayed marked, so the first

@@ -7,33 +7,38 @@ target is one hardened partition (`teg_target`), placed four times in the top le
 (`teg_chip`), which also holds the pad ring, receive capture, the target summer, transmit
 launch, the clock-domain crossings, an SPI register port and a trajectory sequencer.
 
-![Placed chip](runs/teg_chip_place.png)
+![Routed chip](runs/teg_chip_routed.png)
 
-The design is **not signed off**. The partition is routed, closed by one ECO round and
-passes 27 of the 28 sign-off checks that apply; the top level is routed on the stock clock
-trees, and its own trunks exist at the tree stage only (see "Status").
+The partition `teg_target` is **signed off** (SIGNOFF PASS, record 015). The chip
+`teg_chip` is **not signed off**: its full sign-off run (record 019) passes every check
+but slack, which misses on the `spi_mosi` input alone, listed with the project's other
+open items in `signoff/pending`.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`, table in
-`runs/runs.csv`), made at the commit that last changed this table.
+`runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Records 015 and 019 were made at
+commits 10fd0c8 and 9bd37cb.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained throughput | 100 MSPS | 100 MSPS (`FIGURE msps`) | bench `+test=workload`, record 012 |
-| Pin-to-pin latency at N = 2 | at most 36 periods, the same after every reset | 27 periods, the same after every reset | bench `+test=workload`, `+test=resets` |
-| teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup -0.029 ns on 2 endpoints (func, slow); hold +0.090 ns | record 012 (sign-off) |
-| teg_target sign-off | SIGNOFF PASS | FAIL on slack only (listed in `signoff/pending`) | record 012 |
-| teg_chip placed timing, func, slow | WNS no worse than -0.43 ns | +0.099 ns; shift +7.2 ns | record 010 teg_chip |
-| teg_chip routed timing (sign-off slack, stock trees) | slack not negative | func setup -0.794 ns, func hold -0.521 ns, shift hold -3.065 ns | record 013 |
-| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | stock tree 7.41 and 4.16 ns; own trunk at the tree stage 3.95 and 0.66 ns (slow) | `make check-clock-levels`, record 011 |
-| adc_dco insertion, skew, port registers | 3.5 ns, 0.5 ns, within 0.15 ns of mean | own trunk at the tree stage: 2.99 ns, 0.375 ns, port registers within 0.15 ns (slow) | `make check-clock-levels`, record 011 |
-| Per-lane skew, each lane, each data edge | at most 0.6 ns | worst 0.498 ns (dac_i, rising data, slow); stock tree, global route | `make check-lane-skew`, `runs/lane_skew.rst` |
-| Static IR drop | 1% in the partition, 2% at the top | partition passes (record 012); top 0.70% with each partition at 40.7 mW (record 013) | records 012, 013 |
-| Partition cells | 17,000 (estimate) | 26,437 at FRAC_W = 8 with Booth multipliers (without ABC buffers) | record 005 teg_target |
-| Top cells | 14,000 (estimate) | 6,825 (without ABC buffers) | record 006 teg_chip |
-| Utilisation | 53% | 54.1% (placed, own script) | `make check-floorplan` |
-| Partition power at 100 MSPS | | 40.7 mW (typical corner) | record 012 |
+| Sustained throughput | 100 MSPS | 100 MSPS (`FIGURE msps`) | bench `+test=workload`, records 015 and 019 |
+| Pin-to-pin latency at N = 2 | at most 36 periods, the same after every reset | 27 periods, the same after every reset | bench `+test=workload`, `+test=resets`, records 015 and 019 |
+| teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.055 ns, hold +0.103 ns | record 015 (sign-off) |
+| teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | record 015 |
+| teg_chip timing, both modes, every corner | slack not negative | `spi_mosi` only: func setup -0.276 ns (slow), hold -0.222, -0.204 and -0.164 ns (slow, typical, fast); every other endpoint met | record 019 (sign-off) |
+| teg_chip sign-off | SIGNOFF PASS | not signed off: slack on `spi_mosi` (see `signoff/pending`) | record 019 |
+| Flat timing across both levels | slack not negative | `spi_mosi` only: setup -0.259 ns, hold -0.236 ns (slow) | `make check-flat-timing`, record 019 |
+| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | 2.996 ns and 0.587 ns (slow), 1.404 ns and 0.254 ns (fast) | `make check-clock-levels`, record 019 |
+| Bank clock advance | about 0.5 ns | 0.489 to 0.490 ns (slow) | `make check-clock-levels`, record 019 |
+| adc_dco insertion, skew, port registers | 3.5 ns, 0.5 ns, within 0.15 ns of mean | 2.553 ns, 0.347 ns, port registers -0.126 to +0.115 ns of mean (slow) | `make check-clock-levels`, record 019 |
+| Per-lane skew, each lane, each data edge | at most 0.6 ns | worst 0.262 ns (dac_q, rising data, slow) | `make check-lane-skew`, `runs/lane_skew.rst` |
+| Static IR drop | 1% in the partition, 2% at the top | partition 0.063% (record 015); top 0.50% (VDD) and 0.45% (VSS) with each partition at 40.7 mW | records 015 and 019 |
+| DC current density | within the technology LEF's limits | partition 20.5%, top 66.1% of the limit at worst (Metal1) | `make check-current-density`, records 015 and 019 |
+| Partition cells | 17,000 (estimate) | 26,435 at FRAC_W = 8 with Booth multipliers (without ABC buffers) | record 015 |
+| Top cells | 14,000 (estimate) | 7,154 (without ABC buffers) | record 019 |
+| Utilisation | 53% | 54.2% placed; 56.6% routed (open) | `make check-floorplan`, `make check-utilization`, record 019 |
+| Partition power at 100 MSPS | | 40.7 mW (typical corner) | record 015 |
 
 The cell counts lie well above the estimate for the partition and well below it for the
 top. The multipliers of the Farrow interpolator and the mixer dominate the partition.
@@ -43,22 +48,59 @@ value, is nearest the estimate.
 ## Status
 
 Closed: specification and interface, bit-true model, RTL of both levels at full size, the
-chip testbench (11 runs, passing; mutants and coverage pass at both levels), constraints
-by mode, the partition from RTL to GDS with an ECO stage, the chip to a routed GDS on the
-stock trees, the four-state reset simulation, the scan shift simulation of both levels (four chip chains of about 2,500 flops, at the tree stage),
-the floorplan, netlist, clock, lane and flat timing checks, and CI.
+chip testbench (11 runs; mutants and coverage pass at both levels), constraints by mode,
+both levels from RTL to a routed, filled and sealed GDS by `make`, the partition's ECO
+stage and its sign-off, a full sign-off run of the chip, the hand-off views and the
+project's own checks (below).
 
-Open (each with its figure in `signoff/pending`):
+Open, each with its figure in `signoff/pending`:
 
-- teg_target setup, -0.029 ns on two Farrow endpoints, and its east block at 61.2% against
-  the planned 60%.
-- teg_chip: the own core_clk and adc_dco trunks meet the insertion and skew limits at the
-  tree stage, but the chip is not routed on them yet, and the full `signoff run` has not
-  been made at the top.
-- Flat timing across the levels fails at the tree stage (func setup -0.93 ns on a scan
-  link bounded on a partition pin, shift hold -1.66 ns).
-- `spi_mosi` timed from the falling edge of `spi_sck` misses setup by 0.231 ns on the
-  routed chip; the window cannot be met by clock insertion alone.
+- `spi_mosi`: the host may change MOSI up to 18 ns after either edge of `spi_sck`, which
+  leaves a window that the input cannot meet at the slow corner. The delay gate that
+  meets hold from the rising edge costs setup from the falling edge.
+- The partition's east block is 61.2% dense against the planned 60%, and the routed chip
+  is at 56.6% utilisation against 53%. Both need a new placement rather than an ECO.
+
+Weaknesses seen and left as they are:
+
+- The forwarded `dac_clk` puts the DAC lanes at D = -0.64 to -0.05 ns (slow) rather than
+  the planned -1.5 ns, so their setup slack at the DAC is 0.25 ns. The two fixed delay
+  cells are in the netlist; where the remaining difference comes from has not been
+  analysed.
+- The chip has no ECO stage of its own; its last fixes were made in the flow and the chip
+  rebuilt.
+- The partitions' power enters the chip's IR analysis as 40.7 mW per instance, so the top's
+  drop is an estimate.
+- TX FIFO overflow cannot be reached by any clock setting in range, so two FIFO mutants
+  survive.
+- PLAY after STOP while an issued commit is pending lets that commit load the new SETs.
+  This is stated in the interface, not fixed.
+- The keep-out at the northwest corner is filled like any empty area. That fill must be
+  taken out when the process monitor and its clamp go in.
+
+RTL freeze is declared at commit f32de9f (the local copy of the DC offset in `teg_rx`,
+called for by sign-off's setup miss in record 016). From here on an RTL change needs a
+reason from a report, a review or a failing test, and is recorded in `runs/`.
+
+## Own checks
+
+`make signoff` runs them after both sign-off runs, each with its bad case, which must fail.
+Results on the layouts of records 015 and 019:
+
+| Check | What it holds | Result |
+| --- | --- | --- |
+| `check-scan` | scan shift simulation of random patterns through every chain at both levels | pass |
+| `check-reset-x` | four-state reset simulation (Icarus): no control output unknown after reset | pass |
+| `check-flat-timing` | setup and hold of both levels flat, both modes, slow and fast | fail, `spi_mosi` only |
+| `check-clock-levels` | core_clk and adc_dco insertion and skew over all levels, bank advance | pass |
+| `check-lane-skew` | per-lane skew for each data edge at both corners | pass |
+| `check-netlist` | clock gate test enables on scan_en, partition density by region | fail, east block 61.2% |
+| `check-floorplan` | placed design against the floorplan and scan targets | pass |
+| `check-utilization` | utilisation of the routed chip as the plan defines it | fail, 56.6% |
+| `check-current-density` | DC current of every grid segment and via against the technology LEF | pass |
+
+The SDC sets no clock-path slew limit, so no clock-slew check of our own is needed;
+sign-off's own clock-pin slew check passes at both levels.
 
 ## Tools
 
@@ -67,7 +109,8 @@ The project needs these installed tools and no others:
 - `signoff` (1.6), the project's sign-off command. Only its SIGNOFF PASS signs the design off.
 - OpenROAD-flow-scripts (at `$FLOW_HOME`) with OpenROAD and Yosys (with `read_slang`).
 - Verilator and Icarus Verilog.
-- KLayout, for the layout pictures and DRC.
+- KLayout, with its Python module under `$PYTHON_EXE`, for the seal ring, fill, layout
+  pictures and DRC.
 - The IHP SG13G2 process kit at `$PDK_ROOT/ihp-sg13g2`.
 - Python 3 (standard library) for the model and the small scripts.
 
@@ -79,16 +122,20 @@ The project needs these installed tools and no others:
 | --- | --- |
 | `make ci` | the landing checks, as CI runs them (the test command) |
 | `make model` | the bit-true model's own check |
-| `make target-place`, `make chip-place` | each level from RTL through placement |
-| `make target-views` | the partition's LEF and per-corner Liberty |
-| `make check-floorplan` | floorplan and scan targets of the placed design |
-| `make check-reset-x`, `make check-scan` | four-state reset and scan shift simulations |
+| `make target-gds`, `make target-eco`, `make target-views` | the partition to GDS, its ECO round with fill, its LEF and per-corner Liberty |
+| `make chip-gds` | the chip to GDS, with seal ring and fill |
+| `make signoff` | every level to GDS, both sign-off runs and every own check with its bad case (hours) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the pinout and the per-lane skew table in `build/handoff/`, with `MANIFEST.txt`, then checked |
 | `make help` | every target |
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench` at both
-levels, the model check, the reset and scan simulations, the partition flow through
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`
+at both levels, the model check, the reset and scan simulations, the partition flow through
 global placement with its checks, `signoff run --early` on both levels and the floorplan
 check, and ends with the count of passed and failed steps.
+
+`make handoff` checks that the hand-off is whole and that its views agree on macros and
+pins (`make handoff-check-bad` shows the check failing). `HANDOFF_CHIP_RESULTS` points the
+chip's side at another routed folder.
 
 ## Documents
 
@@ -96,6 +143,5 @@ check, and ends with the count of passed and failed steps.
 - `doc/interface.rst`: what is seen at the ports and in the registers.
 - `doc/design_review.rst`: the plan review's findings, their fixes and covering tests.
 - `doc/integration.rst`: notes for the chip integrator and for users of the partition.
+- `doc/pinout.rst`: pads, ports and bond pad positions, generated from the routed chip.
 - `runs/`: the table of runs and a record of each run that decided something.
-
-RTL freeze has not been declared. The hand-off views are not built by `make` yet.
