@@ -39,6 +39,7 @@ commits 10fd0c8 and 9bd37cb.
 | Top cells | 14,000 (estimate) | 7,154 (without ABC buffers) | record 019 |
 | Utilisation | 53% | 54.2% placed; 56.6% routed (open) | `make check-floorplan`, `make check-utilization`, record 019 |
 | Partition power at 100 MSPS | | 40.7 mW (typical corner) | record 015 |
+| Chip power at 100 MSPS | | 273.0 mW (typical corner), of which 162.8 mW in the partitions and 93.6 mW in the pads | record 019 |
 
 The cell counts lie well above the estimate for the partition and well below it for the
 top. The multipliers of the Farrow interpolator and the mixer dominate the partition.
@@ -99,8 +100,8 @@ Results on the layouts of records 015 and 019:
 | `check-utilization` | utilisation of the routed chip as the plan defines it | fail, 56.6% |
 | `check-current-density` | DC current of every grid segment and via against the technology LEF | pass |
 
-The SDC sets no clock-path slew limit, so no clock-slew check of our own is needed;
-sign-off's own clock-pin slew check passes at both levels.
+The SDC sets no clock-path slew limit, so no clock-slew check of our own is needed.
+Sign-off's own clock-pin slew check passes at both levels.
 
 ## Tools
 
