@@ -29,8 +29,16 @@ kit's bond pads were noted by sign-off and not counted.
 
 Every slack miss is on ``spi_mosi``. The hold rows at the typical and fast corners were not
 yet in ``signoff/pending`` when the run began, so its verdict was FAIL. They were added,
-and the same configuration was run again on the same layout for the recorded figures in
-``runs/signoff.csv``.
+and the same configuration was run again on the same layout with ``--record``, in 29
+minutes, with the same figures and this verdict:
+
+::
+
+   OPEN  slack        32 of 36 items passed
+   PASS  drc          3 of 3 items passed, 1743 s
+   SIGNOFF OPEN teg_chip (not signed off): 29 passed; open: slack
+
+That run wrote the chip's figures in ``runs/signoff.csv``.
 
 Against record 018 the row halo moved the placement, and the ``spi_mosi`` figures with it
 (setup -0.195 to -0.276 ns; hold at slow -0.295 to -0.222 ns). Both sides of the window

@@ -27,7 +27,7 @@ commits 10fd0c8 and 9bd37cb.
 | teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.055 ns, hold +0.103 ns | record 015 (sign-off) |
 | teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | record 015 |
 | teg_chip timing, both modes, every corner | slack not negative | `spi_mosi` only: func setup -0.276 ns (slow), hold -0.222, -0.204 and -0.164 ns (slow, typical, fast); every other endpoint met | record 019 (sign-off) |
-| teg_chip sign-off | SIGNOFF PASS | not signed off: slack on `spi_mosi` (see `signoff/pending`) | record 019 |
+| teg_chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack on `spi_mosi` (see `signoff/pending`), 29 checks pass | record 019 |
 | Flat timing across both levels | slack not negative | `spi_mosi` only: setup -0.259 ns, hold -0.236 ns (slow) | `make check-flat-timing`, record 019 |
 | core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | 2.996 ns and 0.587 ns (slow), 1.404 ns and 0.254 ns (fast) | `make check-clock-levels`, record 019 |
 | Bank clock advance | about 0.5 ns | 0.489 to 0.490 ns (slow) | `make check-clock-levels`, record 019 |
