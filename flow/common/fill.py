@@ -9,10 +9,13 @@ import klayout.db as db
 # name: (layer number, space between fill shapes um, passes of (square um, pitch um,
 # distance to other shapes um)). The second pass reaches gaps between wires. Metal4 and
 # Metal5 get smaller squares, because they are nearly empty inside the partitions and
-# larger squares would take those windows close to the 75% limit.
+# larger squares would take those windows close to the 75% limit. Metal2 takes a third
+# pass on a finer grid, 0.45 um from wires (the kit asks 0.42), because the chip's window
+# (2000, 2000) to (2800, 2800) um over the partitions' east ends read 24.99% against 25%
+# with two passes (record 025), and 25.48% with the third in the chip's fill alone.
 METALS = {
     "Metal1": (8, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5)]),
-    "Metal2": (10, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5)]),
+    "Metal2": (10, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5), (1.0, 1.45, 0.45)]),
     "Metal3": (30, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5)]),
     "Metal4": (50, 0.5, [(2.0, 2.8, 1.0), (1.0, 1.5, 0.5)]),
     "Metal5": (67, 0.5, [(2.0, 2.8, 1.0), (1.0, 1.5, 0.5)]),

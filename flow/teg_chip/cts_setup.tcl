@@ -166,9 +166,13 @@ puts "spi_sck delay: [llength $spi_loads] loads behind [$spi_tree getName]"
 
 # ADC_DCO TRUNK
 # The clock mux goes beside the adc_dco pad and the trunk runs east along the middle
-# channel to the launch column. The west branch is padded by two buffers to match. The
-# capture registers get an inverter of their own on the west branch, so that the one
-# left on the east branch drives only the dac_clk pad, as the launch registers' partner.
+# channel to the launch column. The capture registers get an inverter of their own on the
+# west branch, so that the one left on the east branch drives only the dac_clk pad, as the
+# launch registers' partner. The capture registers take the falling edge, which leaves the
+# adc_dco pad 0.58 ns later than the rising one at the slow corner. So the west branch has
+# no padding buffers, and the east tap one buffer more: with two on the west and none on
+# the east, the capture registers reached their clock 0.47 ns (slow) and 0.14 ns (fast)
+# after the launch registers (record 025), beyond the plan's 0.15 ns of their mean.
 set adc_mux [$block findInst u_adc_clock_mux.u_mux]
 set adc_root [[$adc_mux findITerm X] getNet]
 $adc_mux setLocation [expr {round(($west_x - 30) * 1000)}] [expr {round(($middle_y - 4) * 1000)}]
@@ -257,7 +261,7 @@ set adc_east [clock_cell clk_adc_trunk_east sg13g2_buf_16 [expr {$west_x + 50 + 
 set adc_north [clock_cell clk_adc_trunk_north sg13g2_buf_16 [expr {$west_x + 10}] [expr {$middle_y + 40}] $adc_root]
 
 set adc_tap_nets {}
-foreach {area feed delays} [list west $adc_root {sg13g2_buf_16 sg13g2_buf_16} east $adc_east {} \
+foreach {area feed delays} [list west $adc_root {} east $adc_east {sg13g2_buf_16} \
     north $adc_north sg13g2_dlygate4sd1_1 gates $adc_root {sg13g2_buf_16 sg13g2_dlygate4sd1_1} \
     column $adc_root {sg13g2_buf_16 sg13g2_dlygate4sd3_1}] {
   set sinks [dict get $adc_sinks $area]

@@ -142,6 +142,34 @@ if {[llength $over_limit]} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 }
 
+# An output that repair_design leaves over its capacitance limit gets a buffer beside it,
+# which then drives the whole net. On the chip of record 025 a shift hold delay gate
+# (hold3881, 0.3 pF limit) drove 337.5 fF over a net round a partition at the slow
+# corner, and repair_design left it.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -no_line_splits
+set limits_report [sta::redirect_string_end]
+set cap_buffered {}
+foreach line [split $limits_report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] || $name in $cap_buffered} {
+        continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin is_top_level_port]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isPad] || ![$iterm isOutputSignal]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] -buffer_name eco_cap_ \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lappend cap_buffered $name
+}
+puts "ECO outputs still over their capacitance limit, buffered beside the driver: [llength $cap_buffered] $cap_buffered"
+
 # TIMING
 # New and rewired nets have no extracted parasitics and are timed on placement estimates,
 # so both repairs keep a margin.
