@@ -9,13 +9,14 @@ import klayout.db as db
 # name: (layer number, space between fill shapes um, passes of (square um, pitch um,
 # distance to other shapes um)). The second pass reaches gaps between wires. Metal4 and
 # Metal5 get smaller squares, because they are nearly empty inside the partitions and
-# larger squares would take those windows close to the 75% limit. Metal2 takes a third
-# pass on a finer grid, 0.45 um from wires (the kit asks 0.42), because the chip's window
-# (2000, 2000) to (2800, 2800) um over the partitions' east ends read 24.99% against 25%
-# with two passes (record 025), and 25.48% with the third in the chip's fill alone.
+# larger squares would take those windows close to the 75% limit. Metal2's second pass
+# ("free") aligns its grid to each gap instead of the origin, because the gaps between
+# vertical wires in the cell rows are narrow. With the grid fixed to the origin, the chip's
+# window (2000, 2000) to (2800, 2800) um over the partitions' east ends read 24.99% against
+# 25% (record 025); with the chip's own fill aligned to the gaps it read 25.73%.
 METALS = {
     "Metal1": (8, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5)]),
-    "Metal2": (10, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5), (1.0, 1.45, 0.45)]),
+    "Metal2": (10, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5, "free")]),
     "Metal3": (30, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5)]),
     "Metal4": (50, 0.5, [(2.0, 2.8, 1.0), (1.0, 1.5, 0.5)]),
     "Metal5": (67, 0.5, [(2.0, 2.8, 1.0), (1.0, 1.5, 0.5)]),
@@ -38,6 +39,7 @@ EDGE_MARGIN = 1.0      # from a block's outline
 OUTLINE_MARGIN = 1.0   # from the outline of a cell that metal fill keeps clear of
 PAD_MARGIN = 10.0      # from passivation openings and bond pads
 TILE = 300.0
+FREE_MARGIN = 0.25     # inside each tile, so that gap-aligned fill in neighbouring tiles stays 0.5 um apart
 
 # KEEP-OUT
 # The kit's density windows are 800 um wide, so every window that overlaps the keep-out
@@ -169,29 +171,30 @@ for name in metals:
     trans_space = 4.9 if name.startswith("Top") else 1.0
     blocks = lambda distance: [((number, purpose), distance) for purpose in (0, 2, SLIT)] + [
         ((number, FILL), fill_space), ((number, NO_FILL), 0.0), (NO_METAL_FILL, 0.0), (TRANS, trans_space)]
-    for index, (square, pitch, distance) in enumerate(passes):
+    for index, (square, pitch, distance, *free) in enumerate(passes):
         jobs.append((name, (number, FILL), (0.0, 0.0, square, square), (pitch, pitch), blocks(distance),
-                     metal_clear[name], None))
+                     metal_clear[name], None, bool(free)))
         if index == 0 and name in args.dense_metals and near_keep_out:
             jobs.append((name, (number, FILL), RAIL_BAR, (RAIL_BAR_PITCH, ROW_HEIGHT), blocks(0.5),
-                         metal_clear[name], near_keep_out))
+                         metal_clear[name], near_keep_out, False))
 
 front_end = [(ACTIV, 1.1), (GATPOLY, 1.1), (CONT, 1.1), (PSD, 1.1), (NSD_BLOCK, 1.1), (SALBLOCK, 1.1),
              (NWELL, 1.1), (NBULAY, 1.1), (PWELL_BLOCK, 1.5), (TRANS, 1.1)]
 front_end_fill = [((ACTIV[0], NO_FILL), 0.0), ((GATPOLY[0], NO_FILL), 0.0)]
 if not args.no_front_end:
     jobs += [("Activ", (ACTIV[0], FILL), (0.0, 0.0, ACTIV_SQUARE, ACTIV_SQUARE), (ACTIV_PITCH, ACTIV_PITCH),
-              front_end + front_end_fill, front_end_clear, None),
+              front_end + front_end_fill, front_end_clear, None, False),
              ("GatPoly", (GATPOLY[0], FILL), POLY_BAR, (ACTIV_PITCH, ACTIV_PITCH),
-              front_end + front_end_fill, front_end_clear, None)]
+              front_end + front_end_fill, front_end_clear, None, False)]
 
 # FILL
 # Tile by tile, the room left by every keep-out is filled on a grid fixed to the origin. A
 # shape belongs to the tile that holds its lower left corner, so none is lost or doubled at
-# tile edges. Each layer is filled in a process of its own, forked from this one.
+# tile edges. A free pass aligns to each gap instead, so it fills only inside its tile.
+# Each layer is filled in a process of its own, forked from this one.
 def fill(group):
     added = {}
-    for name, target, square, pitch, blocks, clear, within in groups[group]:
+    for name, target, square, pitch, blocks, clear, within, free in groups[group]:
         left, bottom, right, top_edge = (um(value) for value in square)
         width, height, step_x, step_y = right - left, top_edge - bottom, um(pitch[0]), um(pitch[1])
         shape = layout.create_cell("fill_shape")
@@ -202,6 +205,8 @@ def fill(group):
             for y in range(outline.bottom, outline.top, um(TILE)):
                 tile = db.Box(x, y, min(x + um(TILE), outline.right), min(y + um(TILE), outline.top))
                 corners = db.Box(tile.left, tile.bottom, tile.right + width - 1, tile.top + height - 1)
+                if free:
+                    corners = tile.enlarged(-um(FREE_MARGIN), -um(FREE_MARGIN))
                 room = (area & db.Region(corners)) - outlines(corners.enlarged(reach), clear[0]).sized(um(clear[1]))
                 if within is not None:
                     room &= within
@@ -214,7 +219,7 @@ def fill(group):
                         room -= found.sized(um(distance)) if distance else found
                 if not room.is_empty():
                     holder.fill_region(room, shape.cell_index(), db.Box(0, 0, width, height), db.Vector(step_x, 0),
-                                       db.Vector(0, step_y), db.Point(left, bottom))
+                                       db.Vector(0, step_y), None if free else db.Point(left, bottom))
         holder.flatten(False)
         boxes = [item.box for item in holder.shapes(layout.layer(*target)).each()]
         top.shapes(layout.layer(*target)).insert(db.Region(boxes))
