@@ -15,7 +15,8 @@ HANDOFF_LANE ?= $(BUILD)/timing/lane
 
 handoff_target_in = $(addprefix $(HANDOFF_TARGET_RESULTS)/6_final.,odb gds v spef)
 handoff_views_in = $(addprefix $(HANDOFF_TARGET_VIEWS)/teg_target,.lef $(addsuffix .lib,$(addprefix _,$(handoff_corners))))
-handoff_chip_in = $(addprefix $(HANDOFF_CHIP_RESULTS)/6_final.,odb gds v spef)
+handoff_chip_in = $(addprefix $(HANDOFF_CHIP_RESULTS)/6_final.,odb gds v spef) \
+	$(addprefix $(HANDOFF_CHIP_RESULTS)/eco_,slow.spef fast.spef)
 handoff_lane_in = $(addprefix $(HANDOFF_LANE)/lane_skew.,csv rst)
 
 # MISSING INPUTS
@@ -49,20 +50,21 @@ $(handoff_lane_in):
 # FILES
 handoff_target := $(HANDOFF)/teg_target
 handoff_chip := $(HANDOFF)/teg_chip
-handoff_views = .lef $(addsuffix .lib,$(addprefix _,$(handoff_corners))) .gds .v .spef .func.sdc .shift.sdc
+handoff_views = .lef $(addprefix _,$(addsuffix .lib,$(handoff_corners)) $(addsuffix .spef,$(handoff_corners))) \
+	.gds .v .func.sdc .shift.sdc
 handoff_files = $(addprefix $(handoff_target)/teg_target,$(handoff_views)) \
 	$(addprefix $(handoff_chip)/teg_chip,$(handoff_views)) \
 	$(addprefix $(handoff_chip)/,pinout.csv pinout.rst lane_skew.csv lane_skew.rst)
 
 handoff_copy = @mkdir -p $(@D) && cp $< $@.new && mv $@.new $@
 
-$(addprefix $(handoff_target)/teg_target.,gds v spef): $(handoff_target)/teg_target.%: $(HANDOFF_TARGET_RESULTS)/6_final.%
+$(addprefix $(handoff_target)/teg_target.,gds v): $(handoff_target)/teg_target.%: $(HANDOFF_TARGET_RESULTS)/6_final.%
 	$(handoff_copy)
 
 $(addprefix $(handoff_target)/,$(notdir $(handoff_views_in))): $(handoff_target)/%: $(HANDOFF_TARGET_VIEWS)/%
 	$(handoff_copy)
 
-$(addprefix $(handoff_chip)/teg_chip.,gds v spef): $(handoff_chip)/teg_chip.%: $(HANDOFF_CHIP_RESULTS)/6_final.%
+$(addprefix $(handoff_chip)/teg_chip.,gds v): $(handoff_chip)/teg_chip.%: $(HANDOFF_CHIP_RESULTS)/6_final.%
 	$(handoff_copy)
 
 $(handoff_target)/%.sdc: constraints/%.sdc
@@ -73,6 +75,31 @@ $(handoff_chip)/%.sdc: constraints/%.sdc
 
 $(addprefix $(handoff_chip)/,$(notdir $(handoff_lane_in))): $(handoff_chip)/%: $(HANDOFF_LANE)/%
 	$(handoff_copy)
+
+# PARASITICS BY CORNER
+# The kit's rules hold one nominal RC corner. The flow's final report writes it as
+# 6_final.spef, which is the typical file. The slow and fast files are the same extraction
+# with the capacitance scaled through *C_UNIT, as flow/teg_target/extract.tcl writes them.
+# The chip's ECO timing extracts its final database that way (eco_slow.spef, eco_fast.spef).
+# The partition's eco_*.spef are the input of its useful-skew pass and lack the skew
+# buffers, so its final database is extracted here.
+$(handoff_target)/teg_target_typ.spef: $(HANDOFF_TARGET_RESULTS)/6_final.spef
+	$(handoff_copy)
+
+$(handoff_chip)/teg_chip_typ.spef: $(HANDOFF_CHIP_RESULTS)/6_final.spef
+	$(handoff_copy)
+
+$(handoff_chip)/teg_chip_slow.spef $(handoff_chip)/teg_chip_fast.spef: $(handoff_chip)/teg_chip_%.spef: $(HANDOFF_CHIP_RESULTS)/eco_%.spef
+	$(handoff_copy)
+
+handoff_extract := $(HANDOFF)/extract
+$(handoff_target)/teg_target_slow.spef $(handoff_target)/teg_target_fast.spef &: $(HANDOFF_TARGET_RESULTS)/6_final.odb flow/teg_target/extract.tcl
+	@mkdir -p $(handoff_target) $(handoff_extract) $(HANDOFF)/logs
+	EXTRACT_ODB=$< EXTRACT_DIR=$(handoff_extract) EXTRACT_PREFIX=teg_target_ \
+	    RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	    $(handoff_openroad) flow/teg_target/extract.tcl >$(HANDOFF)/logs/target_extract.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/logs/target_extract.log; echo "FAIL handoff: the partition's extraction stopped"; exit 1; }
+	mv $(handoff_extract)/teg_target_slow.spef $(handoff_extract)/teg_target_fast.spef $(handoff_target)/
 
 # CHIP VIEWS
 # $(call handoff_session,SCRIPT,LOG,WHAT,SETTINGS)
@@ -94,11 +121,11 @@ handoff_libs_typ = $(handoff_lib)/sg13g2_stdcell_typ_1p20V_25C.lib \
 handoff_libs_fast = $(handoff_lib)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(handoff_lib)/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(handoff_table)_fast_1p32V_m55C.lib
 
-$(handoff_chip)/teg_chip_%.lib: $(HANDOFF_CHIP_RESULTS)/6_final.odb $(HANDOFF_CHIP_RESULTS)/6_final.spef \
+$(handoff_chip)/teg_chip_%.lib: $(HANDOFF_CHIP_RESULTS)/6_final.odb $(handoff_chip)/teg_chip_%.spef \
 		$(HANDOFF_TARGET_VIEWS)/teg_target_%.lib constraints/teg_chip.func.sdc $(handoff_scripts)/chip_liberty.tcl
 	$(call handoff_session,chip_liberty.tcl,chip_$*,the chip's $* Liberty,HANDOFF_CORNER=$* \
 	    HANDOFF_LIBS='$(handoff_libs_$*) $(HANDOFF_TARGET_VIEWS)/teg_target_$*.lib' \
-	    HANDOFF_ODB=$< HANDOFF_SPEF=$(HANDOFF_CHIP_RESULTS)/6_final.spef HANDOFF_SDC=constraints/teg_chip.func.sdc)
+	    HANDOFF_ODB=$< HANDOFF_SPEF=$(handoff_chip)/teg_chip_$*.spef HANDOFF_SDC=constraints/teg_chip.func.sdc)
 
 # PINOUT
 $(handoff_chip)/pinout.csv: $(HANDOFF_CHIP_RESULTS)/6_final.odb $(handoff_scripts)/pinout.tcl
@@ -117,9 +144,20 @@ pinout-doc: $(handoff_chip)/pinout.csv ## doc/pinout.rst from the hand-off's chi
 	    --source "$(handoff_doc_source) ($$(date -r $(HANDOFF_CHIP_RESULTS)/6_final.odb '+%F %H:%M'))"
 
 # MANIFEST AND CHECK
-$(HANDOFF)/MANIFEST.txt: $(handoff_files) $(handoff_scripts)/manifest.py
-	python3 $(handoff_scripts)/manifest.py $(HANDOFF) --target $(HANDOFF_TARGET_RESULTS) \
-	    --views $(HANDOFF_TARGET_VIEWS) --chip $(HANDOFF_CHIP_RESULTS) --lane $(HANDOFF_LANE)
+# The manifest names the run that made the databases, for example HANDOFF_RUN='record 026',
+# and is written again on every call, so that its run and commit are those of the call.
+HANDOFF_RUN ?=
+handoff_bank := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+handoff_sram_slow := slow_1p08V_125C
+handoff_sram_typ := typ_1p20V_25C
+handoff_sram_fast := fast_1p32V_m55C
+handoff_srams = $(foreach corner,$(handoff_corners),$(foreach sram,$(handoff_table) $(handoff_bank),$(corner)=$(sram)_$(handoff_sram_$(corner)).lib))
+
+.PHONY: handoff-manifest-due
+$(HANDOFF)/MANIFEST.txt: $(handoff_files) $(handoff_scripts)/manifest.py handoff-manifest-due
+	@[ -n "$(strip $(HANDOFF_RUN))" ] || { echo "FAIL handoff: HANDOFF_RUN is empty, so the manifest cannot name its run"; exit 1; }
+	python3 $(handoff_scripts)/manifest.py $(HANDOFF) --run '$(strip $(HANDOFF_RUN))' --target $(HANDOFF_TARGET_RESULTS) \
+	    --views $(HANDOFF_TARGET_VIEWS) --chip $(HANDOFF_CHIP_RESULTS) --lane $(HANDOFF_LANE) --sram $(handoff_srams)
 
 handoff_check = $${PYTHON_EXE:-python3} $(handoff_scripts)/check.py $(1) --interface doc/interface.rst --spec doc/spec.rst \
 	--constraints constraints --document doc/pinout.rst
@@ -132,22 +170,26 @@ handoff-check: ## the hand-off check on build/handoff as it stands
 	@$(call handoff_check,$(HANDOFF))
 
 # The bad copy shares the hand-off's files by hard link, so each changed file is
-# removed from it before it is written again.
+# removed from it before it is written again. It lacks the chip's fast SPEF, its
+# partition's slow SPEF has lost one net, and a partition pin is renamed.
 handoff_bad := $(HANDOFF)/bad
-handoff-check-bad: $(HANDOFF)/MANIFEST.txt ## the hand-off check on a copy without the chip's SPEF and with a partition pin renamed
+handoff-check-bad: $(HANDOFF)/MANIFEST.txt ## the hand-off check on a copy with a corner's SPEF missing, one short of a net and a partition pin renamed
 	@rm -rf $(handoff_bad); mkdir -p $(handoff_bad)
 	@cp -al $(handoff_target) $(handoff_chip) $(HANDOFF)/MANIFEST.txt $(handoff_bad)/
-	@rm $(handoff_bad)/teg_chip/teg_chip.spef $(handoff_bad)/teg_target/teg_target_fast.lib
+	@rm $(handoff_bad)/teg_chip/teg_chip_fast.spef $(handoff_bad)/teg_target/teg_target_slow.spef \
+	    $(handoff_bad)/teg_target/teg_target_fast.lib
+	@awk '/^\*D_NET/ && !cut { skip = 1 } skip && /^\*END/ { skip = 0; cut = 1; next } !skip' \
+	    $(handoff_target)/teg_target_slow.spef >$(handoff_bad)/teg_target/teg_target_slow.spef
 	@sed 's/pin("flush")/pin("flush_n")/' $(handoff_target)/teg_target_fast.lib >$(handoff_bad)/teg_target/teg_target_fast.lib
 	@grep -q 'pin("flush_n")' $(handoff_bad)/teg_target/teg_target_fast.lib \
 	    || { echo "FAIL handoff-check-bad: no flush pin to rename"; exit 1; }
 	@if $(call handoff_check,$(handoff_bad)) >$(handoff_bad)/check.log 2>&1; then \
 	    cat $(handoff_bad)/check.log; echo "FAIL handoff-check-bad: the check passed"; exit 1; \
 	fi
-	@for fault in 'teg_chip/teg_chip.spef is missing' 'teg_target/teg_target_fast.lib pins lack flush,' \
-	    'teg_target/teg_target_fast.lib pins add flush_n,'; do \
+	@for fault in 'teg_chip/teg_chip_fast.spef is missing' 'teg_target/teg_target_slow.spef differs from teg_target_typ.spef in its nets (1 missing' \
+	    'teg_target/teg_target_fast.lib pins lack flush,' 'teg_target/teg_target_fast.lib pins add flush_n,'; do \
 	    grep -qF "FAIL handoff-check: $$fault" $(handoff_bad)/check.log \
 	        || { cat $(handoff_bad)/check.log; echo "FAIL handoff-check-bad: '$$fault' not found"; exit 1; }; \
 	done
 	@grep '^FAIL' $(handoff_bad)/check.log
-	@echo "PASS handoff-check-bad: the missing SPEF and the renamed pin were caught"
+	@echo "PASS handoff-check-bad: the missing and the short corner SPEF and the renamed pin were caught"

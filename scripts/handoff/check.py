@@ -20,9 +20,8 @@ def fail(message):
 
 
 def expected_files(level):
-    names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.spef",
-             f"{level}.func.sdc", f"{level}.shift.sdc"]
-    names += [f"{level}_{corner}.lib" for corner in CORNERS]
+    names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.func.sdc", f"{level}.shift.sdc"]
+    names += [f"{level}_{corner}.{view}" for view in ("lib", "spef") for corner in CORNERS]
     if level == "teg_chip":
         names += CHIP_ONLY
     return names
@@ -194,11 +193,20 @@ def check_level(root, level, constraints, ports, layouts):
         with open(os.path.join(folder, f"{level}.v")) as file:
             if not re.search(rf"^module\s+{level}\s*\(", file.read(), re.M):
                 fail(f"{level}/{level}.v has no module {level}")
-    if have(f"{level}.spef"):
-        with open(os.path.join(folder, f"{level}.spef")) as file:
-            head = file.read(4096)
-        if not re.search(rf'^\*DESIGN\s+"?{level}"?\s*$', head, re.M):
-            fail(f"{level}/{level}.spef is not the parasitics of {level}")
+    # Every corner's parasitics must hold the nets of the typical file, so that none comes
+    # from another layout.
+    nets = {}
+    for corner in CORNERS:
+        name = f"{level}_{corner}.spef"
+        if have(name):
+            nets[corner] = spef_nets(os.path.join(folder, name), level)
+    if nets.get("typ") is not None:
+        for corner in ("slow", "fast"):
+            if nets.get(corner) is not None and nets[corner] != nets["typ"]:
+                missing = len(nets["typ"] - nets[corner])
+                extra = len(nets[corner] - nets["typ"])
+                fail(f"{level}/{level}_{corner}.spef differs from {level}_typ.spef in its nets "
+                     f"({missing} missing, {extra} added)")
     for mode in ("func", "shift"):
         name = f"{level}.{mode}.sdc"
         if have(name):
@@ -212,6 +220,30 @@ def check_level(root, level, constraints, ports, layouts):
             check_pinout(folder, lef_pins)
         if have("lane_skew.csv"):
             check_lanes(os.path.join(folder, "lane_skew.csv"))
+
+
+# Net names through the name map, since each file numbers its own nets.
+def spef_nets(path, level):
+    names = {}
+    nets = set()
+    with open(path) as file:
+        head = file.read(4096)
+        if not re.search(rf'^\*DESIGN\s+"?{level}"?\s*$', head, re.M):
+            fail(f"{level}/{os.path.basename(path)} is not the parasitics of {level}")
+            return None
+        file.seek(0)
+        mapping = False
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*D_NET":
+                nets.add(names.get(words[1], words[1]))
+            elif re.fullmatch(r"\*[A-Z_]+", words[0]):
+                mapping = words[0] == "*NAME_MAP"
+            elif mapping and len(words) == 2 and re.fullmatch(r"\*\d+", words[0]):
+                names[words[0]] = words[1]
+    return nets
 
 
 def compare(what, found, against, expected):
