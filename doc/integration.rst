@@ -1,43 +1,133 @@
 Peregrine-TEG integration notes
 ===============================
 
-Peregrine-TEG is delivered at two levels. The partition ``teg_target`` is a hard macro of
-1,900 x 740 um that holds one echo target, and ``teg_chip`` places it four times on a full
-die of 3,140 x 4,396 um with its own pad ring. These notes are for the chip integrator, who
-takes the die, and for anyone who places the partition. The ports, floorplan and budgets
-themselves are given in the specification (Peregrine-TEG specification), and the behaviour
-at the chip pins in the interface note (Peregrine-TEG interface).
+Peregrine-TEG is built at two levels. The partition ``teg_target`` is a hard macro of
+1,900 x 740 um that holds one echo target. The top level ``teg_chip`` places it four times
+on a die of 3,140 x 4,396 um, with its own pad ring, receive capture, summer, transmit
+launch, SPI port and sequencer. We hand over the whole die, and the partition's views for
+anyone who places the partition elsewhere. Behaviour at the chip pins is given in the
+interface note (Peregrine-TEG interface), and the design behind it in the specification
+(Peregrine-TEG specification).
 
-Views
------
+The chip figures below come from record 025, which was built on the views and layout of
+the partition of record 015.
 
-Every result lands under ``build/``. The flow runs OpenROAD-flow-scripts for each level in
-its own work area, ``build/teg_target`` and ``build/teg_chip``, whose results sit in
-``results/ihp-sg13g2/<level>/base`` below it. The partition's ECO round writes the variant
-``eco`` beside ``base``, and its final files are the partition's results.
+Partition abstract
+------------------
 
-====================  =========================================  ==================================
-View                  Location                                   Made by
-====================  =========================================  ==================================
-Abstract LEF          ``build/teg_target/views/teg_target.lef``  ``make target-views``
-Liberty, per corner   ``build/teg_target/views/``                ``make target-views``
-                      ``teg_target_{slow,typ,fast}.lib``
-Netlist               ``6_final.v`` in the level's results       the level's final stage
-Layout                ``6_final.gds`` in the level's results     the level's final stage
-Parasitics            ``6_final.spef`` in the level's results    the level's final stage
-Constraints           ``constraints/<level>.func.sdc`` and       written by hand, one file a mode
-                      ``constraints/<level>.shift.sdc``
-====================  =========================================  ==================================
+The partition's LEF is written by ``make target-views`` from the routed partition after
+its ECO round. It is a ``CLASS BLOCK`` macro of 1,900 x 740 um with its origin at the
+southwest corner. The chip of record 025 read the LEF of record 015, from which the tables
+below are taken. The pins are placed by a script of the partition's floorplan
+(``pins.tcl``), the same for every build.
 
-The chip flow reads the partition's LEF and Liberty from ``build/teg_target/views`` and
-rebuilds them when they are missing. Another set can be given with ``CHIP_VIEWS``.
+Signal pins are 1.0 x 0.2 um shapes on Metal3 at the die edge, on the west and east edges
+only. Each group is spread evenly over its span of the edge, buses with bit 0 lowest.
+Positions are the pin centres in um from the partition's southwest corner.
 
-The abstract LEF blocks every layer that the partition occupies over its whole outline
-(Metal1 to Metal5 and TopMetal1), so the top routes no signal across a partition. Top
-signals between the columns use the 20 um channels.
+===========================  ===  ======  ====  ================
+Pin                          Dir  Layer   Edge  y (um)
+===========================  ===  ======  ====  ================
+``test_mode``                in   Metal3  west  233.94
+``scan_en``                  in   Metal3  west  241.50
+``scan_in``                  in   Metal3  west  249.06
+``in_valid``                 in   Metal3  west  256.62
+``in_i[15:0]``               in   Metal3  west  264.18 to 377.58
+``in_q[15:0]``               in   Metal3  west  385.14 to 498.54
+``flush``                    in   Metal3  west  506.10
+``out_valid``                out  Metal3  east  24.78
+``out_i[15:0]``              out  Metal3  east  34.02 to 175.56
+``out_q[15:0]``              out  Metal3  east  184.80 to 326.34
+``hazard``                   out  Metal3  east  336.00
+``scan_out``                 out  Metal3  east  345.24
+``core_clk``                 in   Metal3  east  370.02
+``rst_n``                    in   Metal3  east  393.12
+``par_sel``                  in   Metal3  east  399.00
+``par_wr``                   in   Metal3  east  404.88
+``par_field[3:0]``           in   Metal3  east  410.76 to 428.40
+``par_data[47:0]``           in   Metal3  east  434.28 to 711.06
+``par_commit``               in   Metal3  east  716.94
+===========================  ===  ======  ====  ================
 
-The Liberty views are timing models of the partition's ports against its ``core_clk`` pin,
-one for each corner, written from a session with that corner alone:
+The west pins lie within the bank channel and are driven from the top's west column. The
+east pins face the top's east column, which holds the summer, the parameter bus and the
+``core_clk`` trunk.
+
+The obstructions leave the top only the supply straps to reach:
+
+==========================  =====================================================
+Layer                       Obstruction
+==========================  =====================================================
+Metal1 to Metal5            the whole outline
+TopMetal1                   the whole outline except the columns of the 78 supply
+                            pin shapes
+TopMetal2                   none
+==========================  =====================================================
+
+The top therefore routes no signal across a partition. Its signals between the columns
+use the 20 um channels, and its TopMetal2 straps pass over the partitions.
+
+Supplies
+~~~~~~~~
+
+The partition's supplies are VDD and VSS. The bank supplies (VDD!, VDDARRAY! and VSS!)
+are joined to them inside, and the partition has no other supply pin.
+
+======  =========  ======================================================================
+Pin     Layer      Shapes
+======  =========  ======================================================================
+VDD     TopMetal1  38 straps, 4 um wide over the full height, at x = 35.62 um and every
+                   50.16 um after it
+VSS     TopMetal1  38 straps of the same kind at x = 10.54 um and every 50.16 um, and two
+                   2 um pieces at x = 696.04 um between the bank columns
+======  =========  ======================================================================
+
+The top joins each strap by TopVia2 cuts from its horizontal TopMetal2 straps wherever they
+cross, and draws nothing else over the outline. The TopMetal2 straps are VDD and VSS pairs
+6 um wide at a 76 um pitch, so every partition strap is fed at about ten points. The static
+IR drop limit is shared as 2% for the top, from the pads to these pins, and 1% inside the
+partition. Measured drops are in "What was checked".
+
+Port budgets and clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the partition's registers, and the top
+balances its own registers to that arrival.
+
+===========================================  ======  ===============  ===============
+Ports                                        Mode    Input (ns)       Output (ns)
+===========================================  ======  ===============  ===============
+every input, ``scan_in`` included            func    0.2 to 2.5
+``out_*``, ``hazard``, ``scan_out``          func                     0.0 to 2.0
+``in_*``, ``flush``, ``rst_n``, ``par_*``    shift   0.2 to 2.5
+``scan_in``                                  shift   0.2 to 5.0
+``out_*``, ``hazard``                        shift                    0.0 to 2.0
+``scan_out``                                 shift                    0.0 to 5.0
+===========================================  ======  ===============  ===============
+
+An input delay of 2.5 ns leaves the partition 5.75 ns of its 8.5 ns period after the
+uncertainty. The top's share covers clock to output, about 1.2 mm of repeated wire along
+its column and the fan-out buffers to four partitions. The views are written without an
+input driver. The partition's own constraints drive every input with ``sg13g2_buf_4`` and
+load every output with 20 fF.
+
+The partition has one clock, ``core_clk``, on its east pin. The specification gives the
+tree inside at most 2.0 ns of insertion from the pin and 0.3 ns of skew over the registers.
+The four banks take a branch of their own, 0.5 ns ahead of the registers, which their hold
+times and the read path rely on. The top's tree must reach each partition's clock pin early
+by the partition's own insertion, so that the registers of both levels see the clock
+together.
+
+``rst_n`` at the partition is the chip reset, already synchronised to ``core_clk`` at the
+top, with asynchronous assertion. The stream restart comes on ``flush``, a synchronous
+input in the sample stream. In shift ``test_mode`` is 1 and the partition takes its clock
+from the same pin at 40 ns.
+
+Liberty views
+~~~~~~~~~~~~~
+
+The Liberty views are timing models of the ports against ``core_clk``, one per corner,
+each written from a session with that corner alone:
 
 =======  =========================  ==================================
 Corner   Standard cells             Banks (RM_IHPSG13_2P_512x32)
@@ -47,133 +137,282 @@ typ      1.2 V, 25 C                1.2 V, 25 C
 fast     1.32 V, -40 C              1.32 V, -55 C
 =======  =========================  ==================================
 
-The constraints carry a 5% derate (0.95 early, 1.05 late) on cells and nets. Timing is
-signed off at the slow and fast corners. The typical views are for estimates only.
+The sessions read the flow's parasitics at nominal RC for every corner, so the views'
+delays are estimates. Timing is signed off at the slow and fast corners with a 5% derate
+(0.95 early, 1.05 late) on cells and nets, and the typical views serve estimates only.
 
-``make target-views`` writes the LEF and Liberty from the partition's latest routed
-database (the ECO stage when it exists, else the routed one), each corner in a session of
-its own. The flow's parasitics for the views are at nominal RC for every corner, so the
-views' delays are estimates. The LEF blocks TopMetal1 only in the gaps between the supply
-straps, so the top's grid reaches the straps from TopMetal2. The chip is built on the views
-of the partition's ECO layout, and its GDS takes that layout, with its metal fill.
+Chip outline and keep-out
+-------------------------
 
-``make handoff`` collects every view of both levels, the chip's own LEF and per-corner
-Liberty, the pinout (``doc/pinout.rst``) and the per-lane skew table into
-``build/handoff/``, and checks that they agree on macros and pins.
+The die is 3,140 x 4,396 um (13.80 mm²), 1.4 times as tall as wide, with a seal ring. The
+core starts 350 um inside each die edge, and the rows and sites round it to
+2,439.4 x 3,693.1 um, from (350.4, 351.5) to (2,789.8, 4,044.6) um on the die. The
+partitions are placed in R0 at x = 550.4 um and y = 351.5, 1,111.7, 1,871.9 and 2,631.7 um
+on the die (``u_target0`` to ``u_target3``, record 025).
 
-Partition pins
---------------
+The process monitor's keep-out is a square of a fifth of the core width at the northwest
+core corner. The flow reads it from the database (``plan.tcl`` in the chip's flow), and
+``make check-keepout`` reads it back from the routed chip:
 
-The port list with each port's edge is in the specification (section "Data path",
-"Partition ports"), and the spans of each edge in section "Floorplan", "Partition". Signal
-pins are on Metal3 on the west and east edges only. The partition has no pin on the north
-or south edge.
+===========  ======================  ========================  ===========
+Keep-out     x (um, die)             y (um, die)               Side (um)
+===========  ======================  ========================  ===========
+record 025   350.400 to 838.272      3,556.728 to 4,044.600    487.872
+===========  ======================  ========================  ===========
 
-- The west edge takes the sample stream and the test controls, within the bank channel
-  (y = 230 to 510 um). The top drives it from its west column.
-- The east edge returns the outputs in its lower half, takes ``core_clk`` at its middle
-  and the parameters and reset in its upper half. The top serves it from its east column.
+Only the test group's process monitor and its ESD clamp go into the keep-out, with their
+own wiring. Our layout leaves it empty on every layer, fill included. The flow puts a
+placement blockage and an obstruction on every routing layer over it, rounded out to whole
+sites and rows, the grid takes no strap there, and the fill leaves the square out. The pad
+ring slots beside it on the west and north edges hold I/O fillers only and are left to the
+test group's probe pads. The ADC pads start below it.
 
-Port budgets are counted from the mean clock arrival at the partition's registers. The top
-balances its own registers to that arrival.
+The kit's 800 um density windows that overlap the keep-out must still reach 25 to 65%
+Activ and 25 to 75% metal (record 023). Decap cells in the rows within 800 um of the
+keep-out and Metal1 bars between the rails raise them, and the monitor's own layout will
+add to them. The Activ window that holds the keep-out read 21.679% on the ECO layout of
+record 025, because the ECO stage removed those decap cells. An ECO round that keeps them
+reads 28.08% by our own script, and it has not been signed off.
 
-===========================================  ======  ===============  ===============
-Ports                                        Mode    Input (ns)       Output (ns)
-===========================================  ======  ===============  ===============
-every input but ``scan_in``                  func    0.2 to 2.5
-``out_*``, ``hazard``                        func                     0.0 to 2.0
-``scan_in``                                  shift   0.2 to 5.0
-``scan_out``                                 shift                    0.0 to 5.0
-===========================================  ======  ===============  ===============
+Pads
+----
 
-An input delay of 2.5 ns leaves the partition 5.75 ns of its 8.5 ns period after the
-uncertainty. The top's budget covers clock to output, about 1.2 mm of repeated wire along
-its column and the fan-out buffers to four partitions. The views are written without an
-input driver. The partition's own checks drive every input with ``sg13g2_buf_4`` and load
-every output with 20 fF.
+The pad ring starts 140 um inside the die edge, and its cells are 180 um deep and 80 um
+wide. Each pad carries a 70 x 70 um bond pad, whose centre lies 105 um from the die edge.
+Every pad and bond pad position is given in the pinout (Peregrine-TEG pinout), which is
+generated from the routed chip of record 025.
 
-Clocks
-------
+The chip has 100 pads, 68 for signals and 32 for supplies. The supply pads are 10 VDD,
+10 VSS, 6 IOVDD and 6 IOVSS. The core pairs sit mainly on the west and east edges, where
+the TopMetal2 straps end:
 
-The partition has one clock, ``core_clk``, on its east pin. Inside, the tree has at most
-2.0 ns of insertion from the pin and 0.3 ns of skew over the registers. The four banks take
-a branch of their own, 0.5 ns ahead of the registers, which their hold times and the read
-path rely on. Until the partition's tree is built, its constraints set that advance on the
-bank clock pins.
+=======  ==============  ==============  ========================================
+Edge     Core pairs      I/O pairs       Placement
+=======  ==============  ==============  ========================================
+West     3               2               a core pair split around ``adc_dco`` (VSS
+                                         below, VDD above), and a core and an I/O
+                                         pair at each end of the group
+East     4               2               a core pair split around ``dac_clk``, one
+                                         inside each DAC lane and one at the north
+                                         end, and an I/O pair at each end
+North    1               1               core pair between ``spi_sck`` and
+                                         ``rst_n``, I/O pair between ``spi_miso``
+                                         and ``spi_mosi``
+South    2               1               core pairs at a quarter and three
+                                         quarters of the die width, I/O pair in
+                                         the middle
+=======  ==============  ==============  ========================================
 
-The top's tree must reach each partition's clock pin early by the partition's own
-insertion, so that the partition's registers and the top's registers see the clock
-together. The specification's share (section "Clocks and modes", "``core_clk`` tree")
-allows 5.0 ns of insertion from the pad to any register and 0.35 ns of skew at the top.
-The clock pins of the four partitions are reached from one trunk down the east column,
-with a tap at each.
+A core ring of VDD and VSS, 8 um wide, runs in the 30 um between the pads and the core, and
+straps join it to every core supply pad. IOVDD and IOVSS feed only the pad ring.
 
-``rst_n`` at the partition is the chip reset, already synchronised to ``core_clk`` at the
-top, with asynchronous assertion. The stream restart comes on ``flush``, a synchronous
-input in the sample stream. In shift, ``test_mode`` is 1 and the partition takes its clock
-from the same pin at 40 ns.
+Board interfaces
+----------------
 
-Power
------
+Every input is constrained as driven by ``sg13g2_buf_4``. The DAC lanes and ``dac_clk``
+drive 10 pF each through ``sg13g2_IOPadOut30mA``. ``spi_miso`` and ``scan_out[3:0]``
+drive 5 pF through ``sg13g2_IOPadOut16mA``. In operation ``test_mode``, ``scan_en`` and
+``scan_in[3:0]`` are held low.
 
-The partition's supplies are VDD and VSS. Its supply pins are its TopMetal1 straps, 4 um
-wide, one VDD and one VSS strap in every 50.16 um, running north and south over the whole
-outline. The bank supplies (VDD!, VDDARRAY! and VSS!) are joined to VDD and VSS inside.
+The ADC lanes are ``adc_i[11:0]``, ``adc_q[11:0]`` and their overrange bits, and the DAC
+lanes are ``dac_i[11:0]`` and ``dac_q[11:0]``. The constraints of functional mode, at the
+chip pins:
 
-The top joins the partition by vias from its horizontal TopMetal2 straps at every crossing
-with a partition strap, and draws nothing else over the outline. The straps cross at a
-76 um pitch, so every partition strap is fed at about ten points. The static IR drop limit
-is shared as 2% for the top, from the pads to these pins, and 1% inside the partition from
-its pins.
+===========================  ============  ==========================================
+Interface                    Clock         Timing at the pins
+===========================  ============  ==========================================
+``core_clk``                 8.5 ns        uncertainty 0.25 ns (setup) and 0.05 ns
+                                           (hold), insertion at most 6.0 ns from the
+                                           pad, skew at most 0.7 ns over all levels
+``adc_dco``                  10 ns         10 to 100 MHz, asynchronous to
+                                           ``core_clk``, uncertainty 0.3 and
+                                           0.05 ns, insertion at most 3.5 ns, skew
+                                           at most 0.5 ns
+ADC lanes                    ``adc_dco``   data change 0.5 to 4.5 ns after
+                                           ``adc_dco`` rises, captured on the
+                                           falling edge
+``dac_clk``                  10 ns         ``adc_dco`` inverted behind a fixed delay
+                                           of about 1.3 ns, generated at its port
+DAC lanes                    ``dac_clk``   valid from 4.0 ns before to 1.0 ns after
+                                           ``dac_clk`` rises at the DAC
+``spi_sck``                  40 ns         25 MHz at most, mode 0, running only
+                                           inside frames, uncertainty 1.0 and
+                                           0.05 ns
+``spi_mosi``, ``spi_cs_n``   ``spi_sck``   20 to 38 ns after the rising edge that
+                                           samples them (0 to 18 ns after the
+                                           falling edge)
+``spi_miso``                 ``spi_sck``   16 ns before the host's sampling edge,
+                                           launched on the rising edge before it
+``rst_n``                    none          asynchronous, at most 8.5 ns to every
+                                           register it reaches, no hold check
+``scan_out[3:0]``            ``core_clk``  0 to 2.0 ns, held low by ``scan_en``
+===========================  ============  ==========================================
 
-The chip's core supply pads and I/O supply pads are listed in the specification (section
-"Pad ring and pinout"). The I/O supplies (IOVDD, IOVSS) feed only the pad ring.
+The SPI window closes 2 ns before the sampling edge, and 1.0 ns of that is uncertainty. It
+binds ``spi_mosi`` as setup and ``spi_cs_n`` as the recovery of the SPI registers' reset,
+so the whole ``spi_sck`` tree starts about 1.4 ns late behind its clock mux. The DAC
+window is centred by the fixed delay in the forwarded clock, with D the launch path less
+the forwarded clock path and the window at -4.0 < D < 1.0 ns.
+
+Results on the routed chip of record 025 (lanes from the lane table of that layout, each
+lane and data edge at its worst):
+
+==========================================  =======================  =======================
+Interface                                   Slow corner              Fast corner
+==========================================  =======================  =======================
+``core_clk`` insertion and skew             2.949 ns, 0.567 ns       1.395 ns, 0.304 ns
+``adc_dco`` insertion and skew              2.574 ns, 0.490 ns       1.106 ns, 0.159 ns
+ADC lanes, setup and hold slack             1.107 ns, 3.045 ns       0.622 ns, 4.413 ns
+ADC lanes, spread                           0.165 ns                 0.076 ns
+DAC lanes, D                                -1.744 to -1.091 ns      -1.008 to -0.462 ns
+DAC lanes, setup and hold slack             1.221 ns, 1.577 ns       0.910 ns, 2.679 ns
+DAC lanes, spread                           0.338 ns                 0.150 ns
+SPI registers behind the ``spi_sck`` pin    2.95 ns                  1.27 ns
+SPI ports, ``rst_n``, ``scan_out``          met                      met
+==========================================  =======================  =======================
+
+The spread limit is 0.6 ns for each lane and data edge. Sign-off met setup and hold in
+both modes at the slow, typical and fast corners (setup +0.093 ns, hold +0.103 ns), with
+``spi_mosi`` and ``spi_cs_n`` inside their window.
+
+Reset and start-up
+------------------
+
+The chip starts its stream by itself after a reset, and the host then programs the
+targets over SPI:
+
+1. Apply the supplies and run ``core_clk`` at 117.6 MHz and ``adc_dco`` at 10 to 100 MHz.
+   Hold ``test_mode``, ``scan_en`` and ``scan_in[3:0]`` low, ``spi_sck`` low and
+   ``spi_cs_n`` high.
+2. Hold ``rst_n`` low for at least 500 ns with both clocks running. It asserts at once in
+   every domain, and ``teg_reset_sync`` releases it in ``core_clk`` and ``adc_dco`` after
+   two flops.
+3. After the release the chip runs a core reset of 128 ``core_clk`` cycles (1.09 us)
+   and holds both FIFOs empty for 32 more cycles, with ``flush`` high at the partitions.
+   The DAC lanes carry code 0 throughout.
+4. Stream-go then crosses into ``adc_dco`` through a two-flop synchroniser. In the cycle in
+   which it arrives, the RX side writes sample 0 and the TX side starts to count
+   ``L_tx`` (23 periods). ADC words before that cycle are dropped.
+5. The host waits 1 us after ``rst_n`` rises before its first SPI frame. An access that
+   still meets the core reset is refused and sets ``SPI_REFUSED`` in STATUS.
+6. The targets leave reset at a delay of 2.0 samples, gain 0 and disabled, so the DAC gets
+   code 0 until the host loads a sequencer table and writes PLAY.
+
+The pin-to-pin latency at the minimum delay is then 27 ``adc_dco`` periods after every
+reset, against the specification's 36 (chip bench, records 020 and 025).
+
+The two soft resets run the same sequence from step 3. A write of 1 to CONTROL[0] gives
+the 128-cycle core reset, during which SPI accesses are refused. A write of 1 to CONTROL[1]
+gives a converter reset of 32 cycles, during which accesses are served. Configuration
+registers survive both.
 
 Scan
 ----
 
-The partition holds one chain from ``scan_in`` on its west edge to ``scan_out`` on its
-east edge. Its registers become scan flops at the floorplan and the chain is stitched after
-global placement, so the synthesised netlist has neither the scan flops nor the chain. The
-order is written to the placement reports (``scan_chain.txt``).
+The chip has four chains, each through one partition:
 
-At the top, chain j enters at ``scan_in[j]``, runs through ``u_target<j>`` and a segment of
-top registers and leaves at ``scan_out[j]``. Chain 2 starts with the falling-edge ADC
-capture registers, ahead of ``u_target2``. The chain order and lockup latches are given in
-the specification (section "Scan"). ``scan_en`` drives the test enable of every clock gate,
-and ``test_mode`` replaces every generated reset with the ``rst_n`` pad.
+======  =================  ==================  ===============================================
+Chain   In                 Out                 Order
+======  =================  ==================  ===============================================
+0       ``scan_in[0]``     ``scan_out[0]``     ``u_target0``, top ``core_clk`` segment
+1       ``scan_in[1]``     ``scan_out[1]``     ``u_target1``, top ``core_clk`` segment
+2       ``scan_in[2]``     ``scan_out[2]``     26 ADC capture registers (falling edge),
+                                               ``u_target2``, top ``core_clk`` segment
+3       ``scan_in[3]``     ``scan_out[3]``     ``spi_sck`` segment, lockup latch,
+                                               ``adc_dco`` segment, lockup latch,
+                                               ``u_target3``, top ``core_clk`` segment
+======  =================  ==================  ===============================================
 
-In shift the tester changes ``scan_in`` 0 to 10 ns after the ``core_clk`` edge at the
-pads and strobes ``scan_out`` on the same budget. It changes the functional inputs no
-earlier than 5 ns after the edge. No register takes them while ``scan_en`` is 1, and an
-earlier change would need about 5 ns of hold delay on ``spi_mosi`` and ``spi_cs_n``, whose
-registers sit that far behind the pad's edge in shift, and that delay would spend the 2 ns
-window in which both must reach those registers in operation. The top repairs shift hold in a session
-of its own after the clock tree, since the tree stage repairs func only. That session adds
-delay on the scan inputs, whose first registers sit up to 2.3 ns behind the pad's edge, and
-on the func crossings, which shift times within one clock.
+The partition's own chain holds 1,969 scan flops (partition record 006). The banks and
+tables are not in the chains. ``scan_en`` drives the test enable of every clock gate, and
+``test_mode`` replaces every generated reset with the ``rst_n`` pad.
 
-Chip hand-off
--------------
+In shift ``test_mode`` and ``scan_en`` are 1 and the tester holds ``rst_n`` high. The
+clock muxes drive every tree from the ``core_clk`` pad, which the tester clocks at 40 ns
+(25 MHz). Tester timing against its ``core_clk`` edge at the pads:
 
-The chip is handed over with:
+=============================================  ==========================================
+Pins                                           Tester timing in shift
+=============================================  ==========================================
+``scan_in[3:0]``                               changed 0 to 10 ns after the edge
+``scan_out[3:0]``                              strobed on the same budget
+ADC lanes, ``adc_dco``, SPI inputs             changed 5 to 10 ns after the edge
+DAC lanes, ``spi_miso``                        strobed on the scan budget, 0 to 10 ns
+=============================================  ==========================================
 
-- the layout (GDS) of the whole die, with the pad ring, bond pads and the four partitions
-  merged
-- the pinout, as in the specification (section "Pad ring and pinout")
-- the per-lane skew figures of the four converter lanes, for rising and falling data at
-  both corners
-- the netlist, parasitics, constraints by mode, LEF and Liberty of each level
+The functional inputs wait 5 ns because no register takes them while ``scan_en`` is 1, and
+an earlier change would need about 5 ns of hold delay on ``spi_mosi`` and ``spi_cs_n``.
+Their registers sit that far behind the ``core_clk`` pad in shift, and such a delay would
+spend the 2 ns window in which both must reach those registers in operation. The top
+repairs shift hold in a session of its own after the clock tree, since the tree stage
+repairs func only. That session adds delay on the scan inputs, whose first registers sit
+up to 2.3 ns behind the pad's edge, and on the crossings, which shift times within one
+clock.
 
-The die is 3,140 x 4,396 um and the core 2,440 x 3,696 um, 350 um inside each die edge.
-The pad ring starts 140 um inside the die edge, which leaves room for the bond pads and the
-seal ring. The process-monitor keep-out is a square of 488 um, a fifth of the core width,
-at the northwest core corner: x from 350.4 to 838.3 um and y from 3,556.7 to 4,044.6 um on
-the die. It holds no cell, signal or supply wire, and no fill on any layer, so the process
-monitor and its ESD clamp can be placed in it with their own wiring. Decap cells and Metal1
-rail bars beside it keep the kit's density windows over it in range. The ring slots beside
-the keep-out are left empty for the test group's probe pads, and the ADC pads start below
-it.
+Hand-off
+--------
 
-The measured latency and throughput figures, and whether each level is signed off, are kept
-in the README with the runs that gave them.
+``make handoff`` collects the views of both levels into ``build/handoff/``, one folder per
+level, with ``MANIFEST.txt``, and checks that they agree on macros and pins:
+
+- the layout (GDS) of the whole die, with the pad ring, bond pads, seal ring, fill and the
+  four partitions merged
+- the netlist, parasitics (SPEF), constraints by mode, LEF and Liberty per corner of each
+  level
+- the pinout (Peregrine-TEG pinout) and the per-lane skew table, for rising and falling
+  data at both corners
+
+The chip flow reads the partition's LEF and Liberty from ``build/teg_target/views`` and
+another set can be given with ``CHIP_VIEWS``. Its GDS takes the partition's filled ECO
+layout.
+
+What was checked
+----------------
+
+- The partition of record 020 passed sign-off (SIGNOFF PASS, 28 checks), with setup
+  +0.049 ns and hold +0.101 ns at 8.5 ns and 36.8 mW at the typical corner. Its DRC ran
+  the kit's main and extra rules, and its LVS and antenna checks passed.
+- The chip's sign-off run of record 025 passed 25 checks. Slack was met in both modes at
+  the slow, typical and fast corners, and the antenna, equivalence, crossing, IR and goal
+  checks passed. The die-area goal, 100 MSPS and a latency of 27 periods are among the
+  goals. Its DRC ran the kit's main and density rules. LVS passed 26 of its 27 items, all
+  but the partition inside.
+- Static IR drop at the top was 0.53% (VDD) and 0.46% (VSS) with each partition at
+  40.7 mW (record 025).
+- Our own checks on the record 025 layout passed for the empty keep-out, utilisation
+  (53.13%), per-lane skew, flat timing across both levels, the scan shift simulation
+  through every chain, the floorplan and the four-state reset simulation.
+
+What was not checked or failed
+------------------------------
+
+- The kit's extra DRC rules are not run at the chip, because they did not finish on the
+  whole die. The partition's own run checks them.
+- Sign-off's DRC failed on two 800 um density windows, Activ over the keep-out at 21.679%
+  and Metal2 at (2000, 2000) to (2800, 2800) um at 24.988%, both against 25%.
+- LVS and the levels check could not show that the record 015 partition inside the chip
+  is clean, because its sign-off folder now holds record 020. The chip has not been built
+  on the record 020 partition.
+- In shift the port register ``u_spi.read_word[31]`` is 1.232 ns from the mean of the
+  ``core_clk`` port registers against 1.2 ns, and the hold chain ``hold3881/X`` drives
+  337.5 fF (slow) and 304.2 fF (typical) against 300 fF.
+- The ``adc_dco`` port registers spread from 2.084 to 2.574 ns at the slow corner, against
+  the specification's 0.15 ns of their mean. The cause has not been analysed.
+- ``check-netlist`` and ``check-current-density`` were not run against the record 015
+  partition in the record 025 layout.
+- The top's IR figure counts each partition at 40.7 mW, the figure of record 015, while
+  the partition of record 020 draws 36.8 mW, so it is an estimate.
+- The board loads of 10 pF (DAC lanes, ``dac_clk``) and 5 pF (``spi_miso``,
+  ``scan_out``) are above the output pads' Liberty capacitance limit, whose tables reach
+  30 pF. Sign-off excuses those pad pins for that reason.
+- Sign-off noted the Pad.fR markers of the kit's bond pads and did not count them
+  (record 019).
+- No test reaches the TX FIFO overflow flag, and two TX FIFO mutants survive
+  (record 024).
+
+Status
+------
+
+The chip is not yet signed off. Its latest sign-off run, record 025, ended in SIGNOFF FAIL
+on DRC, LVS, clocks, electrical and levels, as listed above. A new full run is in
+progress, and its figures will replace those in these notes.

@@ -1,10 +1,12 @@
 Peregrine-TEG interface
 =======================
 
-This note gives what is seen at the chip's ports and in its registers, so that the chip
-can be verified from it alone. The arithmetic of the data path, which fixes every DAC
-code bit for bit, is in the specification (sections "Data path arithmetic" and
-"Trajectory"). Times are at the chip pins.
+Peregrine-TEG takes the I/Q stream of a dual ADC, makes four delayed, Doppler-shifted and
+scaled echoes of it and sends their sum to a dual DAC. The host programs it over an SPI
+port. What is seen at its ports and in its registers is specified below, fully enough to
+verify the chip from. The arithmetic of the data path, which fixes every DAC
+code bit for bit, is in the specification (Peregrine-TEG specification, sections "Data
+path arithmetic" and "Trajectory"). Times are at the chip pins.
 
 Data stream
 -----------
@@ -24,8 +26,8 @@ Output k leaves the DAC pins exactly ``L_tx + k`` ``adc_dco`` periods after the 
 start, whatever the phase between ``core_clk`` and ``adc_dco``. The pin-to-pin latency is
 therefore a constant number of ``adc_dco`` periods. At the minimum programmed delay
 (N = 2, mu = 0) an impulse at the ADC pins in sample j reappears in output j + 2, and
-the chip holds that latency to at most 36 periods. The measured figure is kept in the
-README with the run that gave it.
+the chip holds that latency to at most 36 periods. The chip bench measured 27 periods
+(records 020 and 025).
 
 Supported rates:
 
@@ -57,40 +59,40 @@ Port               Dir   Function
 ``spi_cs_n``       in    SPI chip select, active low
 ``spi_mosi``       in    SPI data in
 ``spi_miso``       out   SPI data out, 0 outside read data
-``test_mode``      in    0 in operation; 1 selects scan and bypasses generated resets
-``scan_en``        in    0 in operation; 1 shifts the scan chains
+``test_mode``      in    0 in operation, 1 selects scan and bypasses generated resets
+``scan_en``        in    0 in operation, 1 shifts the scan chains
 ``scan_in[3:0]``   in    scan chain inputs (0 in operation)
 ``scan_out[3:0]``  out   scan chain outputs (0 while ``scan_en`` is 0)
 =================  ====  =====================================================
 
 ``test_mode`` and ``scan_en`` must be low in operation. The supply pads are listed in
-the specification's pad ring section.
+the specification (Peregrine-TEG specification, section "Pad ring and pinout").
 
 Resets
 ------
 
 Every reset ends in a stream start (see below). Configuration registers survive the two
-soft resets. A port whose logic is in reset accepts no transfer: ADC words are not
+soft resets. A port whose logic is in reset accepts no transfer, so ADC words are not
 written and SPI accesses are refused as stated.
 
-=============  ================================  ===================================
-Reset          Clears                            Keeps
-=============  ================================  ===================================
-chip           everything: registers to their    the contents of the two sequencer
-(``rst_n``)    reset values, status, counters,   tables (which are not initialised
-               target parameters and trajectory  and must be loaded before PLAY)
-               state, FIFOs, sequencer
-core           RX core side, partitions by       registers, status flags, overrange
-(CONTROL[0])   flush, summer, both FIFOs on      counters, target parameters and
-               both sides, sequencer (stopped),  trajectory state, table contents
-               ``SAMPLE_INDEX``
-converter      ADC capture, TX launch, both      registers, status flags, overrange
-(CONTROL[1])   FIFOs on both sides, stream-go;   counters, target parameters and
-               in ``core_clk`` it flushes the    trajectory state, table contents
-               partitions, stops the sequencer
-               and clears ``SAMPLE_INDEX``
-               like a core reset
-=============  ================================  ===================================
+========================  ================================  ===================================
+Reset                     Clears                            Keeps
+========================  ================================  ===================================
+chip (``rst_n``)          everything: registers to their    the contents of the two sequencer
+                          reset values, status, counters,   tables (which are not initialised
+                          target parameters and trajectory  and must be loaded before PLAY)
+                          state, FIFOs, sequencer
+core (CONTROL[0])         RX core side, partitions by       registers, status flags, overrange
+                          flush, summer, both FIFOs on      counters, target parameters and
+                          both sides, sequencer (stopped),  trajectory state, table contents
+                          ``SAMPLE_INDEX``
+converter (CONTROL[1])    ADC capture, TX launch, both      registers, status flags, overrange
+                          FIFOs on both sides, stream-go.   counters, target parameters and
+                          In ``core_clk`` it flushes the    trajectory state, table contents
+                          partitions, stops the sequencer
+                          and clears ``SAMPLE_INDEX``
+                          like a core reset
+========================  ================================  ===================================
 
 Flush clears each partition's write pointer, fill counter, valid pipeline, sample
 counter, pending commit and the marks of fields written since the last commit. Target
@@ -143,14 +145,14 @@ Edges       Host sends        Meaning
 ==========  ================  ==============================================
 
 Edges are counted from 0 at the first rising edge of ``spi_sck`` after ``spi_cs_n``
-falls. The chip changes ``spi_miso`` only on rising edges: read bit 31 is driven from
+falls. The chip changes ``spi_miso`` only on rising edges. Read bit 31 is driven from
 edge 23 and bit i from edge 54 - i, so the host samples bit i on edge 55 - i. A write
 takes effect once edge 47 has been seen, even if ``spi_cs_n`` rises at once. A frame
 cut short before edge 47 (write) or edge 15 (read) performs no access. Extra clocks
 are ignored. ``spi_cs_n`` must stay high for at least 100 ns between frames, and a new
 frame may start at once after a write frame.
 
-Accesses during a core reset are refused: a write is dropped, a read returns 0, and
+An access during a core reset is refused. A write is dropped, a read returns 0, and
 STATUS.SPI_REFUSED is set. During a converter reset accesses are served. During a chip
 reset the SPI port is held in reset and no frame may be sent.
 
@@ -172,11 +174,11 @@ All registers are 32 bits wide, at word addresses. Reserved bits read 0.
 Addr    Name             Access  Reset        Content
 ======  ===============  ======  ===========  ============================================
 0x000   ID               RO      0x54454731   "TEG1"
-0x001   CONTROL          W       \-           [0] core reset, [1] converter reset;
+0x001   CONTROL          W       \-           [0] core reset, [1] converter reset,
                                               reads 0
 0x002   STATUS           RO/W1C  0            sticky flags and live state, below
 0x003   OVR_COUNT        RO/W    0            [15:0] I and [31:16] Q overrange samples,
-                                              each saturating at 0xFFFF; any write
+                                              each saturating at 0xFFFF. Any write
                                               clears both
 0x004   RX_OFFSET        RW      0            [15:0] I and [31:16] Q DC offset,
                                               two's complement, in 16-bit sample units
@@ -184,13 +186,13 @@ Addr    Name             Access  Reset        Content
 0x006   SAMPLE_INDEX     RO      0            samples passed to the targets since the
                                               stream start, modulo 2^32
 0x010   SEQ_CONTROL      RW/W    0            [0] PLAY, [1] STOP, [2] ARM (write 1,
-                                              read 0); [4] PLAY_TABLE (RW)
+                                              read 0), [4] PLAY_TABLE (RW)
 0x011   SEQ_START        RW      0            sample index at which play starts
 0x012   SEQ_POSITION     RO      0            [7:0] entry, [8] table being played
 0x013   TABLE_ADDR       RW      0            [8] table, [7:0] entry
 0x014   TABLE_DATA_LO    RW      0            entry bits [31:0] for the next write
-0x015   TABLE_DATA_HI    W       \-           entry bits [63:32]; the write stores
-                                              {HI, LO} at TABLE_ADDR; reads 0
+0x015   TABLE_DATA_HI    W       \-           entry bits [63:32]. The write stores
+                                              {HI, LO} at TABLE_ADDR. Reads 0
 ======  ===============  ======  ===========  ============================================
 
 STATUS bits. Sticky bits are set by the event and cleared by writing 1 to them.
@@ -231,12 +233,12 @@ entries of 64 bits:
 =========  ==========  ====================================================
 Bits       Field       Meaning
 =========  ==========  ====================================================
-[63:60]    opcode      0 END, 1 SET, 2 COMMIT, 3 JUMP; 4 to 15 act as END
+[63:60]    opcode      0 END, 1 SET, 2 COMMIT, 3 JUMP, and 4 to 15 act as END
 [59:56]    mask        bit t selects target t (``u_target<t>``)
 [55:52]    field       SET only: target field, below
 [51:48]    \-          0
-[47:0]     value       SET: the field's value; COMMIT: [31:0] the count W;
-                       JUMP: [7:0] the entry to continue at
+[47:0]     value       the field's value (SET), the count W in [31:0]
+                       (COMMIT), the entry to continue at in [7:0] (JUMP)
 =========  ==========  ====================================================
 
 Target fields (formats in the specification's "Trajectory" section):
@@ -286,11 +288,11 @@ ends at an END, it holds that END's entry and table.
 Samples never outnumber ``core_clk`` cycles, so ``2 * E + 16`` samples always give the
 sequencer time for its entries, and every commit lands on the sample that the table
 states, independent of the phase between the clocks. A table of SETs, COMMIT 0 and END
-programs static targets; its commit comes as early as the rule allows, and
+programs static targets. Its commit comes as early as the rule allows, and
 SEGMENT_SHORT is set.
 
-ARM (written while playing) arms the table that is not playing; written while stopped
-it is ignored. STOP ends play at once and clears the arm. A commit already issued still
+ARM written while playing arms the table that is not playing, and ARM written while
+stopped is ignored. STOP ends play at once and clears the arm. A commit already issued still
 takes effect at its sample, and it stays outstanding until the stream has passed that
 sample. Every reset stops the sequencer, clears the arm and drops the outstanding
 commit, which flush also clears in the targets. SEQ_POSITION and SEQ_TABLE keep their
@@ -325,34 +327,47 @@ readable.
 Requests that meet
 ------------------
 
-=======================================  ============================================
-Case                                     Outcome
-=======================================  ============================================
-host write to the playing table          refused, TABLE_REFUSED set
-table write in the cycle of an END that  refused, TABLE_REFUSED set: the table
-swaps to that table                      counts as playing from that cycle
-ARM while playing or held / while        arms the other table / ignored
-stopped
-PLAY and STOP in one write               STOP
-PLAY, STOP or ARM during a reset or the  dropped (the sequencer stays stopped)
-following stream start
-PLAY while playing or held               ignored
-PLAY after STOP while a commit issued    held: play starts in the core cycle after
-before the STOP has not yet taken        SAMPLE_INDEX first exceeds the commit's
-effect                                   sample c', so that commit loads no SET of
-                                         the new play. SEQ_START is read then and
-                                         is on time from c' + 2 on
-STOP while a PLAY is held                the held PLAY is cancelled
-reset while a PLAY is held               the held PLAY and the outstanding commit
-                                         are dropped
-SEQ_START written while a PLAY is held   applies to the held PLAY
-SPI access during a core reset           refused, SPI_REFUSED set, read returns 0
-SPI access during a converter reset      served
-committed delay below 2 or above 2045    clamped to 2 or 2045 with mu = 0, HAZARD
-trajectory runs past 0 or 2048 samples   saturates and holds with HAZARD until a new
-                                         delay is committed
-TX FIFO empty when an output is due      code 0 for that output, TX_UNDERRUN
-TX or RX FIFO full when a word arrives   word dropped, TX_OVERFLOW or RX_OVERFLOW
-segment shorter than its entries need    lengthened to ``2 * E + 16``, SEGMENT_SHORT
-status event in the cycle of a W1C       the flag stays set
-=======================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - host write to the playing table
+     - refused, TABLE_REFUSED set
+   * - table write in the cycle of an END that swaps to that table
+     - refused, TABLE_REFUSED set, because the table counts as playing from that cycle
+   * - ARM while playing or held / while stopped
+     - arms the other table / ignored
+   * - PLAY and STOP in one write
+     - STOP
+   * - PLAY, STOP or ARM during a reset or the following stream start
+     - dropped (the sequencer stays stopped)
+   * - PLAY while playing or held
+     - ignored
+   * - PLAY after STOP while a commit issued before the STOP has not yet taken effect
+     - held. Play starts in the core cycle after SAMPLE_INDEX first exceeds the
+       commit's sample c', so that commit loads no SET of the new play. SEQ_START is
+       read then and is on time from c' + 2 on
+   * - STOP while a PLAY is held
+     - the held PLAY is cancelled
+   * - reset while a PLAY is held
+     - the held PLAY and the outstanding commit are dropped
+   * - SEQ_START written while a PLAY is held
+     - applies to the held PLAY
+   * - SPI access during a core reset
+     - refused, SPI_REFUSED set, read returns 0
+   * - SPI access during a converter reset
+     - served
+   * - committed delay below 2 or above 2045
+     - clamped to 2 or 2045 with mu = 0, HAZARD
+   * - trajectory runs past 0 or 2048 samples
+     - saturates and holds with HAZARD until a new delay is committed
+   * - TX FIFO empty when an output is due
+     - code 0 for that output, TX_UNDERRUN
+   * - TX or RX FIFO full when a word arrives
+     - word dropped, TX_OVERFLOW or RX_OVERFLOW
+   * - segment shorter than its entries need
+     - lengthened to ``2 * E + 16``, SEGMENT_SHORT
+   * - status event in the cycle of a W1C
+     - the flag stays set

@@ -43,8 +43,8 @@ trial runs at 8 and 10 (run record "teg_target: first placement of the real RTL"
 fewer cells at 8. Throughput does not depend on it. A partition takes no parameter override
 at its instance, so all four are the same hard macro.
 
-What is seen at the ports and in the registers is specified in the interface note
-(Peregrine-TEG interface). This document gives the design behind it.
+The interface note (Peregrine-TEG interface) specifies what is seen at the ports and in
+the registers, and the sections below give the design behind it.
 
 Data path
 ---------
@@ -151,8 +151,8 @@ For every valid sample k, in this order:
    - p = p + f (modulo 2^64).
    - f = f + r (r sign-extended, 64-bit wrap-around).
 
-Delay use. N = d[63:53] and the fraction is d[52:0]; mu is its top FRAC_W bits,
-d[52:53-FRAC_W], read as an unsigned integer m with mu = m / 2^FRAC_W. If the hold is
+Delay use. N = d[63:53] and the fraction is d[52:0]. The top FRAC_W bits of the fraction,
+d[52:53-FRAC_W], read as an unsigned integer m, give mu = m / 2^FRAC_W. If the hold is
 set or N lies outside 2 to 2045, N is clamped to that range, m is 0 and the sample is
 flagged on ``hazard``. FRAC_W is 8, so mu has a step of 2^-8 sample.
 
@@ -509,7 +509,8 @@ fall (0.99 ns), plus the ``spi_sck`` pad's rise (0.12 ns), less recovery (0.30 n
 -0.17 ns before the reset gates and tree. A private branch to the MOSI registers does not
 cover that, so the whole ``spi_sck`` tree after its clock mux starts about 1.4 ns late,
 behind two delay gates (``clk_spi_delay`` in the tree setup). The SPI registers then sit
-about 2.9 ns behind the ``spi_sck`` pin at the slow corner and 1.3 ns at the fast corner.
+about 2.9 ns behind the ``spi_sck`` pin at the slow corner and 1.3 ns at the fast corner
+(record 025).
 
 A falling-edge launch of ``spi_miso`` would leave 4.0 ns for the ``spi_sck`` pad, tree,
 clock-to-Q and an output pad (``sg13g2_IOPadOut16mA``, 5 pF) of more than 3 ns at the slow
@@ -878,15 +879,14 @@ west edge, because the banks fill the rest of it.
 Partitions route signals on Metal2 to Metal5 and carry their supply straps and pins on
 TopMetal1. Signal pins are on Metal3, spread evenly over their span of the edge:
 
-====================================================  ======  ==============
-Pins                                                  Edge    y (um)
-====================================================  ======  ==============
-``test_mode``, ``scan_en``, ``scan_in``, ``in_*``,    west    230 to 510
-``flush``
-``out_*``, ``hazard``, ``scan_out``                   east    20 to 350
-``core_clk``                                          east    365 to 375
-``rst_n``, ``par_*``                                  east    390 to 720
-====================================================  ======  ==============
+==============================================================  ======  ==============
+Pins                                                            Edge    y (um)
+==============================================================  ======  ==============
+``test_mode``, ``scan_en``, ``scan_in``, ``in_*``, ``flush``    west    230 to 510
+``out_*``, ``hazard``, ``scan_out``                             east    20 to 350
+``core_clk``                                                    east    365 to 375
+``rst_n``, ``par_*``                                            east    390 to 720
+==============================================================  ======  ==============
 
 Power grid
 ----------
