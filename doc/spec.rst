@@ -536,8 +536,8 @@ rules below implement them.
   valid bit take no reset.
 - ``rst_n`` asserts at once in every domain. ``teg_reset_sync`` releases it in ``core_clk``
   and in ``adc_dco`` after two flops.
-- The core and converter resets are pulses of 32 ``core_clk`` cycles. The chip reset leaves
-  the same pulse behind it when it is released.
+- The core reset is a pulse of 128 ``core_clk`` cycles and the converter reset a pulse of
+  32. The chip reset leaves the same pulses behind it when it is released.
 - Stream-go is the only control that crosses into ``adc_dco``. While its synchronised copy
   is low, the converter side is stopped. The RX side writes nothing, the TX read side
   discards whatever reaches it, the ``L_tx`` counter is clear and the launch registers
