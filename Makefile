@@ -1,5 +1,3 @@
-# Peregrine-TEG build. Every result lands under build/, which may be a link.
-
 SHELL := /bin/bash
 export TMPDIR := /tmp
 BUILD := build

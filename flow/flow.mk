@@ -30,7 +30,7 @@ orfs_grt = do-5_1_grt
 orfs_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 orfs_final = do-finish
 orfs_gds = do-gds
-# A level may run its own steps in a stage: LEVEL_orfs_STAGE replaces the list.
+# LEVEL_orfs_STAGE, where a level sets it, replaces the stage's list of steps.
 
 # The settings of config.mk that a stage reads, without comments or blank lines.
 # $(call config_part,CONFIG,STAGE)

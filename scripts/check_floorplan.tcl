@@ -394,8 +394,9 @@ foreach net [$block getNets] {
 check top_supply [expr {$top_straps > 0}] "$top_straps grid shapes on $top_supply_layer"
 
 # SCAN CHAINS
-# Chain j is followed back from scan_out[j] through the pads, its output gate, buffers, inverters, lockup
-# latches, scan flops (Q from SCD) and partition j (scan_out from scan_in) to scan_in[j].
+# Chain j is followed back from scan_out[j] through the pads, its output gate, buffers,
+# inverters, lockup latches, scan flops (Q from SCD) and partition j (scan_out from
+# scan_in) to scan_in[j].
 proc driver_of { net } {
     foreach iterm [$net getITerms] {
         set direction [[$iterm getMTerm] getIoType]

@@ -1,7 +1,6 @@
 # SIGN-OFF
-# Every level from its sources to GDS, the ECO included, then the command at both
-# levels and the project's own checks with their bad cases. Each step runs whatever
-# failed before it, and the target fails at the end if any step failed.
+# Each step runs whatever failed before it, and the target fails at the end if any step
+# failed.
 SIGNOFF_BUILD := $(BUILD)/signoff
 signoff_logs := $(SIGNOFF_BUILD)/steps
 

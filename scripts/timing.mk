@@ -145,8 +145,8 @@ check-flat-timing: ## setup and hold of the flat chip in every mode at both corn
 	@$(MAKE) --no-print-directory timing-levels TIMING_CHECK=check-flat-timing
 	@$(call flat_run,$(levels_build),$(flat_build))
 
-# The partition's netlist with 24 delay gates (about 15 ns) in front of out_valid's register must fail
-# on setup at that register, in func at the slow corner.
+# The partition's netlist with 24 delay gates (about 15 ns) in front of out_valid's
+# register must fail on setup at that register, in func at the slow corner.
 flat_bad := $(TIMING_BUILD)/flat_bad
 check-flat-timing-bad: ## the flat check fails on a partition with one register's data delayed
 	@$(MAKE) --no-print-directory timing-levels TIMING_CHECK=check-flat-timing-bad

@@ -13,7 +13,7 @@ import klayout.db as db
 # ("free") aligns its grid to each gap instead of the origin, because the gaps between
 # vertical wires in the cell rows are narrow. With the grid fixed to the origin, the chip's
 # window (2000, 2000) to (2800, 2800) um over the partitions' east ends read 24.99% against
-# 25% (record 025); with the chip's own fill aligned to the gaps it read 25.73%.
+# 25% (record 025). With the chip's own fill aligned to the gaps it read 25.73%.
 METALS = {
     "Metal1": (8, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5)]),
     "Metal2": (10, 0.5, [(3.0, 3.6, 1.0), (1.0, 1.5, 0.5, "free")]),

@@ -1,8 +1,6 @@
 # TEG_CHIP ECO
-# A repair round on the routed chip against its own extraction at both corners, written as
-# a flow variant (eco by default), whose fill stage leads to the flow's final report and
-# GDS, then the seal ring and fill as chip-gds adds them. Trials take a variant of their
-# own.
+# The repair round is written as a flow variant (eco by default), whose fill stage leads to
+# the flow's final report and GDS. Trials take a variant of their own.
 CHIP_ECO_VARIANT ?= eco
 # Setup is repaired with 0.3 ns in hand, because the repair session reads both corners at
 # once and left the summer 0.015 ns short at the slow corner alone with 0.1 ns.

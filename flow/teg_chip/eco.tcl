@@ -60,7 +60,8 @@ proc report_scenes {label} {
 # The DAC lanes' skew is balanced by hand, and with both corners loaded the forwarded
 # dac_clk takes the slow corner's latency at the fast one, so the lanes read several ns
 # short here where each corner alone meets them. Their launch registers and the nets to
-# the pads are kept, as at the tree stage. The clock nets are kept as well, trunks and taps included.
+# the pads are kept, as at the tree stage. The clock nets are kept as well, trunks and
+# taps included.
 set dac_registers [get_cells {u_tx.dac_i* u_tx.dac_q*}]
 set dac_pads [get_cells {g_pad_dac*.u_pad_dac_i g_pad_dac*.u_pad_dac_q u_pad_dac_clk}]
 set dac_nets [get_nets -of_objects [get_pins -of_objects $dac_registers -filter "direction == output"]]

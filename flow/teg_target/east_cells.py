@@ -1,8 +1,8 @@
 import collections
 import sys
 
-# The block as the netlist check measures it: every core cell but fill, clipped to the
-# east 510 um of the core
+# The east block counts every core cell but fill, clipped to the east 510 um of the core,
+# as the netlist check does
 EAST_BLOCK_UM = 510
 
 # Name prefixes of the cells that the flow adds, first match wins

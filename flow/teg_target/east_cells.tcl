@@ -1,5 +1,4 @@
 # INSTANCE LIST
-# One line for each instance of CELLS_ODB: name, master, type and box in database units.
 read_db $::env(CELLS_ODB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -105,10 +105,9 @@ target-picture: target-route ## runs/teg_target_place.png from the routed teg_ta
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(teg_target_work)/boxes.txt runs/teg_target_place.png
 
 # ECO
-# A repair round on the routed database against its own extracted parasitics, then a
-# useful-skew pass on the extracted wiring of the repaired layout. Both write a flow variant
-# (eco by default), whose fill stage leads to the flow's final report and GDS. Trials take
-# a variant of their own, so the views keep reading eco.
+# The repair round and the useful-skew pass write a flow variant (eco by default), whose
+# fill stage leads to the flow's final report and GDS. Trials take a variant of their own,
+# so the views keep reading eco.
 TARGET_ECO_VARIANT ?= eco
 teg_target_eco_results = $(teg_target_work)/results/ihp-sg13g2/teg_target/$(TARGET_ECO_VARIANT)
 teg_target_eco_settings = FLOW_VARIANT=$(TARGET_ECO_VARIANT) \

@@ -1,11 +1,13 @@
-# The keep-out's square in um: a fifth of the core width on a side at the northwest core
-# corner. The database must carry a placement blockage over all of it.
 if {![info exists ::env(KEEPOUT_ODB)] || ![file exists $::env(KEEPOUT_ODB)]} {
     puts "FAIL keepout_box: KEEPOUT_ODB names no file"
     exit 1
 }
 read_db $::env(KEEPOUT_ODB)
 set block [ord::get_db_block]
+
+# KEEP-OUT SQUARE
+# A fifth of the core width on a side at the northwest core corner. The database must
+# carry a placement blockage over all of it.
 set core [$block getCoreArea]
 set side [expr {int(round([$core dx] / 5.0))}]
 set x0 [$core xMin]

@@ -1,9 +1,9 @@
-# Supply sources for sign-off's IR analysis: one point on each core supply pad, in the
-# middle of the widest strap of the pad's own net where it lies over the pad.
-# Prints the two lines of signoff/teg_chip.impl.toml's [power] table.
 read_db $::env(SOURCES_ODB)
 set block [ord::get_db_block]
 
+# SUPPLY SOURCES
+# One point on each core supply pad, in the middle of the widest strap of the pad's own
+# net where it lies over the pad.
 set pad_nets {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
 set points [dict create VDD {} VSS {}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
