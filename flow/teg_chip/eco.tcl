@@ -181,14 +181,45 @@ report_scenes "after repair"
 # LEGALISATION
 # Only new and resized cells may move. The rest are locked around detailed placement.
 set touched {}
-set locked {}
+set touched_names [dict create]
 lassign $layout_before cells_before pins_before
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
         lappend touched $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set touched_names $name 1
+    }
+}
+
+# The decap cells fill every free site near the keep-out, so a cell added there has no
+# room (DPL-0036 on a buffer beside a shift hold gate). Decap cells within 10 um of each
+# new or resized cell make way.
+set reach [ord::microns_to_dbu 10]
+set boxes [lmap inst $touched {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+}]
+set decaps_removed 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach near $boxes {
+        lassign $near x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            odb::dbInst_destroy $inst
+            incr decaps_removed
+            break
+        }
+    }
+}
+puts "ECO decap cells removed beside new or resized cells: $decaps_removed"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched_names [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
