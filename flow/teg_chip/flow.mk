@@ -31,7 +31,7 @@ $(eval $(call orfs_stage,teg_chip,route,grt))
 $(eval $(call orfs_stage,teg_chip,final,route))
 $(eval $(call orfs_stage,teg_chip,gds,final))
 
-# The partition's views come from its own placed database, by its own rule.
+# The partition's views come from its ECO round, by its own rule.
 $(teg_chip_view_files):
 	$(MAKE) --no-print-directory target-views
 
