@@ -39,6 +39,7 @@ EDGE_MARGIN = 1.0      # from a block's outline
 OUTLINE_MARGIN = 1.0   # from the outline of a cell that metal fill keeps clear of
 PAD_MARGIN = 10.0      # from passivation openings and bond pads
 TILE = 300.0
+FILL_SPACE_MIN = 0.42   # the kit's space between fill shapes
 FREE_MARGIN = 0.25     # inside each tile, so that gap-aligned fill in neighbouring tiles stays 0.5 um apart
 
 # KEEP-OUT
@@ -192,6 +193,21 @@ if not args.no_front_end:
 # shape belongs to the tile that holds its lower left corner, so none is lost or doubled at
 # tile edges. A free pass aligns to each gap instead, so it fills only inside its tile.
 # Each layer is filled in a process of its own, forked from this one.
+def spaced(boxes):
+    """The boxes less those nearer than the kit's fill spacing to another. Two rooms that
+    touch at a corner take grids of their own in a free pass, so their squares can come
+    0.15 um apart (M2Fil.b)."""
+    every = db.Region(boxes)
+    errors = db.Region()
+    for pairs in (every.isolated_check(um(FILL_SPACE_MIN)), every.notch_check(um(FILL_SPACE_MIN))):
+        errors += pairs.polygons(1)
+    if errors.is_empty():
+        return boxes
+    separate = db.Region(boxes)
+    separate.merged_semantics = False
+    return [polygon.bbox() for polygon in separate.not_interacting(errors).each()]
+
+
 def fill(group):
     added = {}
     for name, target, square, pitch, blocks, clear, within, free in groups[group]:
@@ -222,6 +238,8 @@ def fill(group):
                                        db.Vector(0, step_y), None if free else db.Point(left, bottom))
         holder.flatten(False)
         boxes = [item.box for item in holder.shapes(layout.layer(*target)).each()]
+        if free and boxes:
+            boxes = spaced(boxes)
         top.shapes(layout.layer(*target)).insert(db.Region(boxes))
         layout.delete_cell(holder.cell_index())
         layout.delete_cell(shape.cell_index())
