@@ -9,16 +9,17 @@ anyone who places the partition elsewhere. Behaviour at the chip pins is given i
 interface note (Peregrine-TEG interface), and the design behind it in the specification
 (Peregrine-TEG specification).
 
-The chip figures below come from record 025, which was built on the views and layout of
-the partition of record 015.
+The figures below come from record 027, in which both levels were built from RTL in one
+empty build folder at commit d442e13. The chip of that run holds the views and layout of
+the partition built in the same run.
 
 Partition abstract
 ------------------
 
 The partition's LEF is written by ``make target-views`` from the routed partition after
 its ECO round. It is a ``CLASS BLOCK`` macro of 1,900 x 740 um with its origin at the
-southwest corner. The chip of record 025 read the LEF of record 015, from which the tables
-below are taken. The pins are placed by a script of the partition's floorplan
+southwest corner. The chip of record 027 read the LEF of the same build, from which the
+tables below are taken. The pins are placed by a script of the partition's floorplan
 (``pins.tcl``), the same for every build.
 
 Signal pins are 1.0 x 0.2 um shapes on Metal3 at the die edge, on the west and east edges
@@ -148,7 +149,7 @@ The die is 3,140 x 4,396 um (13.80 mm²), 1.4 times as tall as wide, with a seal
 core starts 350 um inside each die edge, and the rows and sites round it to
 2,439.4 x 3,693.1 um, from (350.4, 351.5) to (2,789.8, 4,044.6) um on the die. The
 partitions are placed in R0 at x = 550.4 um and y = 351.5, 1,111.7, 1,871.9 and 2,631.7 um
-on the die (``u_target0`` to ``u_target3``, record 025).
+on the die (``u_target0`` to ``u_target3``, record 027).
 
 The process monitor's keep-out is a square of a fifth of the core width at the northwest
 core corner. The flow reads it from the database (``plan.tcl`` in the chip's flow), and
@@ -157,7 +158,7 @@ core corner. The flow reads it from the database (``plan.tcl`` in the chip's flo
 ===========  ======================  ========================  ===========
 Keep-out     x (um, die)             y (um, die)               Side (um)
 ===========  ======================  ========================  ===========
-record 025   350.400 to 838.272      3,556.728 to 4,044.600    487.872
+record 027   350.400 to 838.272      3,556.728 to 4,044.600    487.872
 ===========  ======================  ========================  ===========
 
 Only the test group's process monitor and its ESD clamp go into the keep-out, with their
@@ -170,9 +171,9 @@ test group's probe pads. The ADC pads start below it.
 The kit's 800 um density windows that overlap the keep-out must still reach 25 to 65%
 Activ and 25 to 75% metal (record 023). Decap cells in the rows within 800 um of the
 keep-out and Metal1 bars between the rails raise them, and the monitor's own layout will
-add to them. The Activ window that holds the keep-out read 21.679% on the ECO layout of
-record 025, because the ECO stage removed those decap cells. An ECO round that keeps them
-reads 28.08% by our own script, and it has not been signed off.
+add to them. The ECO stage keeps those decap cells and removes only the ones within
+10 um of a cell that it adds or resizes (142 in record 027). Every window passed sign-off's
+DRC on the record 027 layout, the Activ window over the keep-out included.
 
 Pads
 ----
@@ -180,7 +181,7 @@ Pads
 The pad ring starts 140 um inside the die edge, and its cells are 180 um deep and 80 um
 wide. Each pad carries a 70 x 70 um bond pad, whose centre lies 105 um from the die edge.
 Every pad and bond pad position is given in the pinout (Peregrine-TEG pinout), which is
-generated from the routed chip of record 025.
+generated from the routed chip of record 027.
 
 The chip has 100 pads, 68 for signals and 32 for supplies. The supply pads are 10 VDD,
 10 VSS, 6 IOVDD and 6 IOVSS. The core pairs sit mainly on the west and east edges, where
@@ -254,25 +255,26 @@ so the whole ``spi_sck`` tree starts about 1.4 ns late behind its clock mux. The
 window is centred by the fixed delay in the forwarded clock, with D the launch path less
 the forwarded clock path and the window at -4.0 < D < 1.0 ns.
 
-Results on the routed chip of record 025 (lanes from the lane table of that layout, each
+Results on the routed chip of record 027 (lanes from the lane table of that layout, each
 lane and data edge at its worst):
 
 ==========================================  =======================  =======================
 Interface                                   Slow corner              Fast corner
 ==========================================  =======================  =======================
-``core_clk`` insertion and skew             2.949 ns, 0.567 ns       1.395 ns, 0.304 ns
-``adc_dco`` insertion and skew              2.574 ns, 0.490 ns       1.106 ns, 0.159 ns
-ADC lanes, setup and hold slack             1.107 ns, 3.045 ns       0.622 ns, 4.413 ns
-ADC lanes, spread                           0.165 ns                 0.076 ns
-DAC lanes, D                                -1.744 to -1.091 ns      -1.008 to -0.462 ns
-DAC lanes, setup and hold slack             1.221 ns, 1.577 ns       0.910 ns, 2.679 ns
-DAC lanes, spread                           0.338 ns                 0.150 ns
-SPI registers behind the ``spi_sck`` pin    2.95 ns                  1.27 ns
+``core_clk`` insertion and skew             3.016 ns, 0.625 ns       1.425 ns, 0.324 ns
+``adc_dco`` insertion and skew              2.361 ns, 0.257 ns       1.038 ns, 0.103 ns
+``adc_dco`` port registers                  2.169 to 2.279 ns        0.970 to 1.023 ns
+ADC lanes, setup and hold slack             0.924 ns, 3.357 ns       0.542 ns, 4.545 ns
+ADC lanes, spread                           0.107 ns                 0.050 ns
+DAC lanes, D                                -1.765 to -1.097 ns      -1.017 to -0.466 ns
+DAC lanes, setup and hold slack             1.238 ns, 1.548 ns       0.918 ns, 2.665 ns
+DAC lanes, spread                           0.343 ns                 0.149 ns
+SPI registers behind the ``spi_sck`` pin    2.82 ns                  1.19 ns
 SPI ports, ``rst_n``, ``scan_out``          met                      met
 ==========================================  =======================  =======================
 
 The spread limit is 0.6 ns for each lane and data edge. Sign-off met setup and hold in
-both modes at the slow, typical and fast corners (setup +0.093 ns, hold +0.103 ns), with
+both modes at the slow, typical and fast corners (setup +0.075 ns, hold +0.099 ns), with
 ``spi_mosi`` and ``spi_cs_n`` inside their window.
 
 Reset and start-up
@@ -299,7 +301,7 @@ targets over SPI:
    code 0 until the host loads a sequencer table and writes PLAY.
 
 The pin-to-pin latency at the minimum delay is then 27 ``adc_dco`` periods after every
-reset, against the specification's 36 (chip bench, records 020 and 025).
+reset, against the specification's 36 (chip bench, record 027).
 
 The two soft resets run the same sequence from step 3. A write of 1 to CONTROL[0] gives
 the 128-cycle core reset, during which SPI accesses are refused. A write of 1 to CONTROL[1]
@@ -323,7 +325,7 @@ Chain   In                 Out                 Order
                                                ``u_target3``, top ``core_clk`` segment
 ======  =================  ==================  ===============================================
 
-The partition's own chain holds 1,969 scan flops (partition record 006). The banks and
+The partition's own chain holds 1,969 scan flops (record 027). The banks and
 tables are not in the chains. ``scan_en`` drives the test enable of every clock gate, and
 ``test_mode`` replaces every generated reset with the ``rst_n`` pad.
 
@@ -353,14 +355,23 @@ Hand-off
 --------
 
 ``make handoff`` collects the views of both levels into ``build/handoff/``, one folder per
-level, with ``MANIFEST.txt``, and checks that they agree on macros and pins:
+level, and checks that they agree on macros and pins. ``HANDOFF_RUN`` must name the run
+that made the databases. ``MANIFEST.txt`` gives that run and the commit, and the source,
+size and checksum of every file. The hand-off of record 027 holds:
 
 - the layout (GDS) of the whole die, with the pad ring, bond pads, seal ring, fill and the
   four partitions merged
-- the netlist, parasitics (SPEF), constraints by mode, LEF and Liberty per corner of each
-  level
+- the netlist, constraints by mode and LEF of each level, with Liberty and parasitics
+  (SPEF) per corner
 - the pinout (Peregrine-TEG pinout) and the per-lane skew table, for rising and falling
   data at both corners
+
+The kit's extraction rules hold a single RC corner. The typical SPEF of each level is that
+extraction. The slow and fast files carry its resistance and coupling unchanged, with every
+capacitance scaled by 1.12 and 0.88 through ``*C_UNIT``, so they are not extractions at
+corners of their own. The chip's SPEF holds the top's nets with each partition read as its
+abstract, and the chip's Liberty views are timed over the partition's Liberty views, so
+the manifest marks them as estimates.
 
 The chip flow reads the partition's LEF and Liberty from ``build/teg_target/views`` and
 another set can be given with ``CHIP_VIEWS``. Its GDS takes the partition's filled ECO
@@ -369,46 +380,53 @@ layout.
 What was checked
 ----------------
 
-- The partition of record 020 passed sign-off (SIGNOFF PASS, 28 checks), with setup
-  +0.049 ns and hold +0.101 ns at 8.5 ns and 36.8 mW at the typical corner. Its DRC ran
-  the kit's main and extra rules, and its LVS and antenna checks passed.
-- The chip's sign-off run of record 025 passed 25 checks. Slack was met in both modes at
-  the slow, typical and fast corners, and the antenna, equivalence, crossing, IR and goal
-  checks passed. The die-area goal, 100 MSPS and a latency of 27 periods are among the
-  goals. Its DRC ran the kit's main and density rules. LVS passed 26 of its 27 items, all
-  but the partition inside.
-- Static IR drop at the top was 0.53% (VDD) and 0.46% (VSS) with each partition at
-  40.7 mW (record 025).
-- Our own checks on the record 025 layout passed for the empty keep-out, utilisation
-  (53.13%), per-lane skew, flat timing across both levels, the scan shift simulation
-  through every chain, the floorplan and the four-state reset simulation.
+- The partition of record 027 passed its release sign-off (SIGNOFF PASS with
+  ``--release``, 29 checks), with setup +0.104 ns and hold +0.101 ns at 8.5 ns, 36.5 mW
+  at the typical corner and a static IR drop of 0.03%. Its DRC ran the kit's main rules,
+  and its LVS and antenna checks passed.
+- The chip's full sign-off run on the record 027 layout passed 28 checks. Slack was met
+  in both modes at the slow, typical and fast corners, and the antenna, equivalence,
+  crossing, electrical, clock, IR and goal checks passed. The goals include the die area,
+  100 MSPS and a latency of 27 periods. No pin is over its capacitance limit in either
+  mode, and the shift port skew of ``core_clk`` is 0.722 ns against 1.2 ns. Its DRC ran
+  the kit's main and density rules and passed, and its LVS compared the top and passed
+  every item but the partition inside.
+- Static IR drop at the top was 0.52% (VDD) and 0.46% (VSS), and the chip drew 272.9 mW
+  at the typical corner, each with the partitions at 40.7 mW (record 027).
+- Our own checks on the record 027 layout passed, each with its bad case failing: the
+  empty keep-out, utilisation (52.60%), clock insertion and skew over all levels, per-lane
+  skew, flat timing across both levels, the scan shift simulation through every chain, the
+  netlist check (partition east block at 59.9%), the floorplan and the four-state reset
+  simulation.
+- The ``adc_dco`` port registers lie within 0.060 ns of their mean at both corners
+  (record 027), inside the specification's 0.15 ns. Our own script reads the Metal2
+  window at (2000, 2000) to (2800, 2800) um at 26.62% on that layout.
 
 What was not checked or failed
 ------------------------------
 
-- The kit's extra DRC rules are not run at the chip, because they did not finish on the
-  whole die. The partition's own run checks them.
-- Sign-off's DRC failed on two 800 um density windows, Activ over the keep-out at 21.679%
-  and Metal2 at (2000, 2000) to (2800, 2800) um at 24.988%, both against 25%.
-- LVS and the levels check could not show that the record 015 partition inside the chip
-  is clean, because its sign-off folder now holds record 020. The chip has not been built
-  on the record 020 partition.
-- In shift the port register ``u_spi.read_word[31]`` is 1.232 ns from the mean of the
-  ``core_clk`` port registers against 1.2 ns, and the hold chain ``hold3881/X`` drives
-  337.5 fF (slow) and 304.2 fF (typical) against 300 fF.
-- The ``adc_dco`` port registers spread from 2.084 to 2.574 ns at the slow corner, against
-  the specification's 0.15 ns of their mean. The cause has not been analysed.
-- ``check-netlist`` and ``check-current-density`` were not run against the record 015
-  partition in the record 025 layout.
-- The top's IR figure counts each partition at 40.7 mW, the figure of record 015, while
-  the partition of record 020 draws 36.8 mW, so it is an estimate.
+- LVS inside the partition and the levels check could not judge the partition in the
+  chip's run above, because the partition's sign-off folder held an older run when that
+  run started. LVS ended in an error on that item and the levels check failed, so the run
+  gave SIGNOFF FAIL. The chip's release run, which judges both against the partition's
+  release run of record 027, had not ended when these notes were written.
+- The kit's extra DRC rules were not run at either level in record 027. The chip leaves
+  them out because they did not finish on the whole die, and sign-off leaves them out of
+  a release of over 10,000 cells. The partition's first sign-off run in record 027, with
+  the extra rules, found 38 Metal2 fill spacing markers (M2Fil.b), and the fill was then
+  changed to drop any square nearer than 0.42 um to another. Our own spacing check reads no
+  such marker in either level, but the refilled partition has not been through the extra
+  rules.
+- ``check-current-density`` was not run on the record 027 layout.
+- The top's IR and power figures count each partition at 40.7 mW, the figure of record
+  015, while the partition of record 027 draws 36.5 mW, so they are estimates.
 - The board loads of 10 pF (DAC lanes, ``dac_clk``) and 5 pF (``spi_miso``,
   ``scan_out``) are above the output pads' Liberty capacitance limit, whose tables reach
   30 pF. Sign-off excuses those pad pins for that reason.
-- Sign-off noted the Pad.fR markers of the kit's bond pads and did not count them
-  (record 019).
-- No test reaches the TX FIFO overflow flag, and two TX FIFO mutants survive
-  (record 024).
+- Sign-off did not count 1,365 Pad.fR markers where a bond pad meets its I/O cell, inside
+  cells that it treats as black boxes (record 027).
+- No test reaches the TX FIFO overflow flag (record 024), and the same two TX FIFO mutants
+  survive in record 027.
 
 Status
 ------
