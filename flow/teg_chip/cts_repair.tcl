@@ -16,8 +16,8 @@ report_clock_arrivals slow
 # With both corners in one session the forwarded dac_clk takes the slow corner's latency at
 # the fast one too, so the lanes read up to 5.7 ns short of setup and 1.8 ns short of hold
 # here, where each corner alone meets them. Their nets from the launch registers and the
-# forwarding inverter through dac_clk's delay gates to the pads are kept as placed, and sign-off and check-lane-skew judge
-# them one corner at a time.
+# forwarding inverter through dac_clk's delay gates to the pads are kept as placed, and
+# sign-off and check-lane-skew judge them one corner at a time.
 set dac_nets [get_nets -of_objects [get_pins {u_tx.dac_i*/Q u_tx.dac_q*/Q}]]
 set forward_cells [get_cells u_tx.u_dac_clock_delay.*]
 lappend dac_nets [get_nets -of_objects [get_pins -of_objects $forward_cells -filter "direction == input"]]

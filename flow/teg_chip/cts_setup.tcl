@@ -170,9 +170,10 @@ puts "spi_sck delay: [llength $spi_loads] loads behind [$spi_tree getName]"
 # west branch, so that the one left on the east branch drives only the dac_clk pad, as the
 # launch registers' partner. The capture registers take the falling edge, which leaves the
 # adc_dco pad 0.58 ns later than the rising one at the slow corner. So the west branch has
-# no padding buffers, and the east tap one buffer more: with two on the west and none on
-# the east, the capture registers reached their clock 0.47 ns (slow) and 0.14 ns (fast)
-# after the launch registers (record 025), beyond the plan's 0.15 ns of their mean.
+# no padding buffers, and the east tap has one buffer more. With two on the west and none
+# on the east, the capture registers reached their clock 0.47 ns (slow) and 0.14 ns (fast)
+# after the launch registers (record 025), beyond the specification's 0.15 ns of their
+# mean.
 set adc_mux [$block findInst u_adc_clock_mux.u_mux]
 set adc_root [[$adc_mux findITerm X] getNet]
 $adc_mux setLocation [expr {round(($west_x - 30) * 1000)}] [expr {round(($middle_y - 4) * 1000)}]

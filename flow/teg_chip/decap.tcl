@@ -2,7 +2,7 @@
 # The empty keep-out leaves the kit's 800 um Activ density windows over it short, and a
 # filler cell carries less Activ than a decap cell. The free sites within 800 um of the
 # keep-out therefore take decap cells ahead of detailed routing, where they route clean.
-# The fill stage fills the rest of the rows as before.
+# The fill stage fills the rest of the rows.
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu 800.0]
 set keepout ""

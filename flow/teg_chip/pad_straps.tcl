@@ -24,7 +24,7 @@ proc box_list {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Special wires of every supply net, as {net layer shape box}; a via counts on both of
+# Special wires of every supply net, as {net layer shape box}. A via counts on both of
 # its metals.
 set shapes {}
 set top_vias {}

@@ -29,7 +29,7 @@ add_pdn_connect -grid {core} -layers {Metal1 TopMetal1}
 add_pdn_connect -grid {core} -layers {TopMetal1 TopMetal2}
 
 # PARTITIONS
-# Their straps and pins are on TopMetal1; the top only drops vias onto them.
+# Their straps and pins are on TopMetal1, and the top only drops vias onto them.
 define_pdn_grid -name {targets} -macro -cells {teg_target} -grid_over_boundary
 add_pdn_connect -grid {targets} -layers {TopMetal1 TopMetal2}
 

@@ -1,7 +1,7 @@
 # SLEW AND SETUP REPAIR
 # Slew and load first, because the lanes' launch registers sit at pads 3 mm apart and
 # their FIFO's read mux drives long wires. Setup is then repaired at both corners before
-# the tree; hold waits for the tree. Setup is repaired to 0.1 ns of slack, because the
+# the tree, and hold waits for the tree. Setup is repaired to 0.1 ns of slack, because the
 # summer's shift and saturation stage ends within a few picoseconds of the period.
 set setup_margin 0.1
 estimate_parasitics -placement

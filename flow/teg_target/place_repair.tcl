@@ -1,5 +1,5 @@
 # SETUP REPAIR
-# Setup is repaired at both corners before the tree; hold waits for the tree.
+# Setup is repaired at both corners before the tree, and hold waits for the tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
