@@ -30,11 +30,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks dac_clk]
 
 # TREE MODEL
 # Until the tree is built the lanes would be timed against ideal clocks, whose slack
-# only the tree can give. The lane registers carry the insertion that the plan aims at,
-# 1.7 ns beyond a lane pad's slow fall of about 0.9 ns. dac_clk carries its forwarded
-# path at the slow corner: the same 2.6 ns to the launch column, 0.6 ns more for the
-# adc_dco pad's slow fall, the fixed 1.2 ns and the 4.2 ns that a 30 mA pad takes into
-# 10 pF.
+# only the tree can give. The lane registers carry the target insertion, 1.7 ns beyond a
+# lane pad's slow fall of about 0.9 ns. dac_clk carries its forwarded path at the slow
+# corner: the same 2.6 ns to the launch column, 0.6 ns more for the adc_dco pad's slow
+# fall, the fixed 1.2 ns and the 4.2 ns that a 30 mA pad takes into 10 pF.
 if {!$::clock_tree_built} {
     set lane_registers [get_cells {u_rx.captured* u_tx.dac_i* u_tx.dac_q*}]
     set_clock_latency 2.6 [get_pins -of_objects $lane_registers -filter "name == CLK"]
@@ -78,7 +77,7 @@ set_output_delay -clock dac_clk -max 4.0 $dac_lanes
 set_output_delay -clock dac_clk -min -1.0 $dac_lanes
 
 # SPI INTERFACE
-# Mode 0: the host changes spi_mosi and spi_cs_n 0 to 18 ns after the falling edge of
+# In mode 0 the host changes spi_mosi and spi_cs_n 0 to 18 ns after the falling edge of
 # spi_sck, which is 20 to 38 ns after the rising edge that samples them. The window
 # closes 2 ns before that edge, for spi_mosi as setup and for spi_cs_n as the recovery
 # of the SPI registers' reset. The host samples spi_miso on the rising edge, with 16 ns
@@ -90,11 +89,10 @@ set_output_delay -clock spi_sck -max 16.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # CROSSINGS
-# Each crossing of the plan is bounded by the core period from the launching register
-# to the first synchroniser stage, or to the register that takes held data once the
-# synchronised toggle or pointer qualifies it. Clock latency is left out of the bound,
-# and the hold check goes, because the receiving side never samples the signal in the
-# cycle in which it changes.
+# Each crossing is bounded by the core period from the launching register to the first
+# synchroniser stage, or to the register that takes held data once the synchronised toggle
+# or pointer qualifies it. Clock latency is left out of the bound, and the hold check goes,
+# because the receiving side never samples the signal in the cycle in which it changes.
 set crossing_bound 8.5
 
 proc bound_crossing {from to} {

@@ -4,7 +4,7 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # MODE
-# Scan shift: the clock muxes drive the adc_dco and spi_sck trees from the core_clk pad,
+# In scan shift the clock muxes drive the adc_dco and spi_sck trees from the core_clk pad,
 # every generated reset is replaced by rst_n, and the tester holds rst_n high.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]

@@ -8,11 +8,13 @@ create_clock -name core_clk -period 8.5 [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
+# DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# BANK CLOCKS
 # The banks are clocked about 0.5 ns ahead of the registers by a branch of their own, which
 # the read path and the bank input hold times rely on. Until the tree is built the advance is
 # set on their clock pins, so that placement repair works to the same budget.

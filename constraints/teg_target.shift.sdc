@@ -9,11 +9,13 @@ create_clock -name core_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
+# DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# BANK CLOCKS
 # The banks are clocked about 0.5 ns ahead of the registers in every mode. Until the tree is
 # built the advance is set on their clock pins.
 if {!$::clock_tree_built} {
