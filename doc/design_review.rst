@@ -175,7 +175,7 @@ described and its run is not yet named.
        second input delay from the falling edge beside 0 ns from the rising edge, had no
        solution and is withdrawn.
      - Setup, hold, recovery and removal of both inputs at every corner.
-     - sign-off ``slack`` of teg_chip, run record 025
+     - sign-off ``slack`` of teg_chip, run records 025 and 027
    * - 24
      - serious
      - A SET written before a soft reset but not yet committed stayed marked, so the first
@@ -266,7 +266,7 @@ described and its run is not yet named.
        the hold delay on ``spi_mosi`` gone with its constraint, and the specification's
        SPI timing rewritten.
      - Setup and hold of ``spi_mosi`` at every corner.
-     - sign-off ``slack`` of teg_chip, run record 025
+     - sign-off ``slack`` of teg_chip, run records 025 and 027
    * - 27
      - serious
      - ``spi_cs_n`` releases the asynchronous reset of 69 SPI flops. At the slow corner the
@@ -276,7 +276,7 @@ described and its run is not yet named.
        delay gates. Removal has about 20 ns and ``spi_miso`` 23 ns against about 7.5 ns.
      - Recovery and removal of the SPI flops at every corner, and shift hold at the MOSI
        flops.
-     - sign-off ``slack`` of teg_chip, run record 025
+     - sign-off ``slack`` of teg_chip, run records 025 and 027
    * - 28
      - serious
      - The keep-out side (472 um) and the die size were numbers in the flow and in the
@@ -285,14 +285,14 @@ described and its run is not yet named.
      - The die comes from one width in the flow's settings. The flow and both checks read
        the keep-out as a fifth of the core width from the database.
      - The floorplan check's bad case, a 472 um keep-out on the new outline.
-     - ``make check-floorplan-bad``, run record 023
+     - ``make check-floorplan-bad``, run records 023 and 027
    * - 29
      - minor
      - The die-area goal does not bind the 1.4 ratio (3,000 x 4,600 um passes it), while
        the floorplan check pinned the first outline's exact size.
      - The floorplan check holds height over width at 1.4 and the 350 um inset.
      - The floorplan check's bad case, a 3,140 x 4,400 um die.
-     - ``make check-floorplan-bad``, run record 023
+     - ``make check-floorplan-bad``, run records 023 and 027
    * - 30
      - serious
      - The process monitor's keep-out was filled on every layer by the chip's density fill
@@ -301,7 +301,7 @@ described and its run is not yet named.
        beside it keep the kit's density windows over it in range.
      - A check of the chip's GDS that fails on any shape inside the keep-out, and the
        kit's density rules.
-     - ``make check-keepout`` and its bad case, run records 023 and 025
+     - ``make check-keepout`` and its bad case, run records 023, 025 and 027
    * - 31
      - minor
      - The DAC lanes met their window with 0.25 ns of setup against 2.7 ns of hold at the
@@ -309,7 +309,7 @@ described and its run is not yet named.
      - The floorplan's buffer removal had taken out both fixed delay gates. The flow keeps
        them, and the tree setup places them beside the ``dac_clk`` pad.
      - Setup and hold at the DAC pins for each lane and data edge at both corners.
-     - ``make check-lane-skew``, run records 021 and 025
+     - ``make check-lane-skew``, run records 021, 025 and 027
    * - 32
      - serious
      - PLAY after STOP, while a commit issued before the STOP was still outstanding, let

@@ -451,7 +451,7 @@ DAC launch
 The DAC needs data valid from 4.0 ns before to 1.0 ns after ``dac_clk`` rises at the DAC.
 The 24 launch registers fire on the rising edge of ``adc_dco``. ``dac_clk`` is the inverted
 ``adc_dco``, forwarded through the same pad type (``sg13g2_IOPadOut30mA``, 10 pF) after a
-fixed delay of about 1.3 ns at the slow corner (``teg_clock_delay``). Let D be the launch
+fixed delay of about 1.2 ns at the slow corner (``teg_clock_delay``). Let D be the launch
 path less the forwarded clock path, each counted from its own edge of ``adc_dco`` at the
 pin. The window is then -4.0 < D < 1.0 ns.
 
@@ -459,7 +459,9 @@ The forwarded path starts from the input pad's slow fall, so equal paths would g
 -0.25 ns. The fixed delay moves D to about -1.5 ns at the slow corner and about -0.9 ns at
 the fast corner, where the delay shrinks. The output pad falls about 0.3 ns faster than it
 rises at 10 pF, so falling data sit about 0.3 ns earlier in the window than rising data.
-Every case keeps at least 1.9 ns to either end. No launch register is on a falling edge.
+In record 027 D lies between -1.77 and -1.10 ns at the slow corner and between -1.02 and
+-0.47 ns at the fast corner, so every case keeps at least 1.4 ns to either end. No launch
+register is on a falling edge.
 
 ``adc_dco`` tree
 ~~~~~~~~~~~~~~~~
@@ -469,7 +471,10 @@ east launch column, 1.9 mm apart. We hold every port register within +-0.15 ns o
 mean at every corner, and the registers of one lane within 0.1 ns of each other, so the
 0.5 ns skew limit and the 0.6 ns per-lane limit keep their margins. Each register sits at
 its own pad. The trunk runs straight east along the middle channel from the ``adc_dco`` pad
-to the ``dac_clk`` pad, and the west branch is padded to match the east.
+to the ``dac_clk`` pad. The capture registers take the falling edge, which leaves the pad
+about 0.6 ns after the rising edge at the slow corner, so the west branch has no padding
+and the east tap one buffer more. In record 027 the port registers span 0.110 ns at the
+slow corner and 0.052 ns at the fast corner.
 
 The per-lane skew is the spread of data-to-clock timing (T for the ADC lanes, D for the DAC
 lanes) across the bits of one lane. It is reported for each of the four lanes, for rising and
@@ -488,7 +493,9 @@ The ``core_clk`` limits are shared between the levels:
   registers and the partitions' pins is at most 0.35 ns.
 
 The sum, 0.65 ns of skew and 5.0 ns of insertion, leaves margin under the 0.7 ns and 6.0 ns
-limits. The banks' clock pins are left out of the skew figure and reported against their
+limits. In record 027 the top's own registers spread 0.625 ns and each partition's 0.335 ns
+at the slow corner, both over their shares, while the whole tree spreads 0.625 ns with
+3.016 ns of insertion, under the limits. The banks' clock pins are left out of the skew figure and reported against their
 advance.
 
 SPI timing
@@ -717,10 +724,10 @@ South    2               1
 
 The core supply pads sit mainly on the west and east edges, where the TopMetal2 straps end.
 On the west and east edges the pads are spaced at 83 um, centre to centre, outwards from
-the clock pad, which is centred on the middle channel (die y = 1,860 um). The 3 um between
+the clock pad, which is centred on the middle channel (die y = 1,862 um). The 3 um between
 pads takes an I/O filler, because some supply pads break the kit's rules where they abut
-another pad. Eighteen pads on each side then end 6 um above the south corner cell and 68 um
-below the keep-out's slots. Each lane's bit 0 is nearest the clock.
+another pad. Eighteen pads on each side then end just above the south corner cell and below the
+keep-out's slots. The pinout gives every position. Each lane's bit 0 is nearest the clock.
 
 ================  ========================================================================
 West              Pads, from ``adc_dco`` outwards
@@ -745,7 +752,7 @@ northwards        vdd_e1, ``dac_q[0]`` to ``dac_q[5]``, vss_e3, vdd_e3, ``dac_q[
 A core pair sits inside each DAC lane, because the 30 mA drivers switch together.
 
 The north pads are spaced at 90 um, westwards from ``core_clk`` at the east end of the
-core, above the east column where its trunk runs down. The westmost pad ends 98 um east of
+core, above the east column where its trunk runs down. The westmost pad ends east of
 the keep-out's slots.
 
 ================  ========================================================================

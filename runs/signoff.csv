@@ -1,30 +1,30 @@
 name,figure,value
 teg_chip,bench_latency_samples,27
 teg_chip,bench_msps,100
-teg_chip,cell_area_um2,256817
+teg_chip,cell_area_um2,257200
 teg_chip,core_area_um2,9.0087e+06
 teg_chip,die_area_um2,1.38034e+07
 teg_chip,excepted_endpoints,754
 teg_chip,exceptions,49
-teg_chip,hold_slack_ns,0.102795
+teg_chip,hold_slack_ns,0.099344
 teg_chip,max_delays_ns,8.5
 teg_chip,period_ns,8.5
-teg_chip,power_mw,272.826
-teg_chip,setup_slack_ns,0.09258
+teg_chip,power_mw,272.925
+teg_chip,setup_slack_ns,0.075376
 teg_chip,synth_cells,7645
 teg_chip,timed_endpoints,10845
-teg_chip,wire_length_um,1.47831e+06
+teg_chip,wire_length_um,1.47643e+06
 teg_target,bench_latency_samples,27
 teg_target,bench_msps,100
-teg_target,cell_area_um2,439907
+teg_target,cell_area_um2,439814
 teg_target,core_area_um2,1.39319e+06
 teg_target,die_area_um2,1.406e+06
 teg_target,excepted_endpoints,0
 teg_target,exceptions,3
-teg_target,hold_slack_ns,0.101016
+teg_target,hold_slack_ns,0.100718
 teg_target,period_ns,8.5
-teg_target,power_mw,36.7616
-teg_target,setup_slack_ns,0.049036
+teg_target,power_mw,36.4724
+teg_target,setup_slack_ns,0.104018
 teg_target,synth_cells,33681
 teg_target,timed_endpoints,12032
-teg_target,wire_length_um,1.10867e+06
+teg_target,wire_length_um,1.12032e+06
