@@ -384,13 +384,12 @@ What was checked
   ``--release``, 29 checks), with setup +0.104 ns and hold +0.101 ns at 8.5 ns, 36.5 mW
   at the typical corner and a static IR drop of 0.03%. Its DRC ran the kit's main rules,
   and its LVS and antenna checks passed.
-- The chip's full sign-off run on the record 027 layout passed 28 checks. Slack was met
-  in both modes at the slow, typical and fast corners, and the antenna, equivalence,
-  crossing, electrical, clock, IR and goal checks passed. The goals include the die area,
-  100 MSPS and a latency of 27 periods. No pin is over its capacitance limit in either
-  mode, and the shift port skew of ``core_clk`` is 0.722 ns against 1.2 ns. Its DRC ran
-  the kit's main and density rules and passed, and its LVS compared the top and passed
-  every item but the partition inside.
+- The chip of record 027 passed its release sign-off (SIGNOFF PASS, 31 checks). Slack was met in
+  both modes at the slow, typical and fast corners (setup +0.075 ns, hold +0.099 ns), no
+  pin is over its capacitance limit in either mode, and the shift port skew of
+  ``core_clk`` is 0.722 ns against 1.2 ns. Its DRC ran the kit's main and density rules,
+  and its LVS compared the top and found the partition inside clean by the partition's
+  release run.
 - Static IR drop at the top was 0.52% (VDD) and 0.46% (VSS), and the chip drew 272.9 mW
   at the typical corner, each with the partitions at 40.7 mW (record 027).
 - Our own checks on the record 027 layout passed, each with its bad case failing: the
@@ -405,19 +404,14 @@ What was checked
 What was not checked or failed
 ------------------------------
 
-- LVS inside the partition and the levels check could not judge the partition in the
-  chip's run above, because the partition's sign-off folder held an older run when that
-  run started. LVS ended in an error on that item and the levels check failed, so the run
-  gave SIGNOFF FAIL. The chip's release run, which judges both against the partition's
-  release run of record 027, had not ended when these notes were written.
-- The kit's extra DRC rules were not run at either level in record 027. The chip leaves
-  them out because they did not finish on the whole die, and sign-off leaves them out of
-  a release of over 10,000 cells. The partition's first sign-off run in record 027, with
-  the extra rules, found 38 Metal2 fill spacing markers (M2Fil.b), and the fill was then
-  changed to drop any square nearer than 0.42 um to another. Our own spacing check reads no
-  such marker in either level, but the refilled partition has not been through the extra
-  rules.
-- ``check-current-density`` was not run on the record 027 layout.
+- The kit's extra DRC rules were not run at the chip, where they did not finish on the
+  whole die, nor by sign-off's release runs, which leave them out above 10,000 cells. The
+  partition's plain sign-off run on the final, refilled layout of record 027 ran them and
+  passed. Its first run in record 027 had found 38 Metal2 fill spacing markers (M2Fil.b),
+  and the fill then learned to drop any square nearer than 0.42 um to another. Our own
+  spacing check reads no such marker in the chip's fill.
+- The chip's own grid current density was checked on record 027 (worst 48.2%% of the
+  limit, Metal1), and the partition's (10.7%%).
 - The top's IR and power figures count each partition at 40.7 mW, the figure of record
   015, while the partition of record 027 draws 36.5 mW, so they are estimates.
 - The board loads of 10 pF (DAC lanes, ``dac_clk``) and 5 pF (``spi_miso``,
@@ -431,6 +425,7 @@ What was not checked or failed
 Status
 ------
 
-The chip is not yet signed off. Its latest sign-off run, record 025, ended in SIGNOFF FAIL
-on DRC, LVS, clocks, electrical and levels, as listed above. A new full run is in
-progress, and its figures will replace those in these notes.
+Both levels are signed off on the layouts of record 027 (SIGNOFF PASS with ``--release``
+at both levels). The build behind them stopped twice on faults of the flow, which were
+fixed at their cause before the stages behind them were done again, so one uninterrupted
+``make signoff`` from an empty folder is still to be shown.
