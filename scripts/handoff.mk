@@ -147,6 +147,11 @@ pinout-doc: $(handoff_chip)/pinout.csv ## doc/pinout.rst from the hand-off's chi
 # The manifest names the run that made the databases, for example HANDOFF_RUN='record 026',
 # and is written again on every call, so that its run and commit are those of the call.
 HANDOFF_RUN ?=
+ifneq ($(filter handoff handoff-check-bad,$(MAKECMDGOALS)),)
+ifeq ($(strip $(HANDOFF_RUN)),)
+$(error HANDOFF_RUN is empty, so the manifest cannot name its run (for example HANDOFF_RUN='record 028'))
+endif
+endif
 handoff_bank := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
 handoff_sram_slow := slow_1p08V_125C
 handoff_sram_typ := typ_1p20V_25C
