@@ -52,3 +52,11 @@ signoff: ## every level to GDS, sign-off at both levels, every own check and its
 	passed=$$(cat $(signoff_logs)/*.result | grep -c '^PASS'); \
 	echo; echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# RELEASE
+# The release runs read the databases that make signoff built, and the chip's levels check
+# reads the partition's report that make signoff left under build/signoff.
+.PHONY: release
+release: ## signoff run --release at both levels, into build/release/NAME
+	signoff run signoff/teg_target.toml --release --out $(BUILD)/release/teg_target
+	signoff run signoff/teg_chip.toml --release --out $(BUILD)/release/teg_chip
