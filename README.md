@@ -41,7 +41,7 @@ also in `runs/signoff.csv`, and every run is listed in `runs/runs.csv`.
 | Static IR drop | 1% in the partition, 2% at the top | partition 0.03%; top 0.52% (VDD) and 0.46% (VSS) with each partition at 40.7 mW | sign-off |
 | Partition cells | 17,000 (estimate) | 26,435 at FRAC_W = 8 with Booth multipliers (without ABC buffers) | record 015 |
 | Top cells | 14,000 (estimate) | 7,154 (without ABC buffers) | record 019 |
-| Utilisation | 53% (52 to 54%) | 52.60% routed | `make check-utilization` |
+| Utilization | 53% (52 to 54%) | 52.60% routed | `make check-utilization` |
 | Partition power at 100 MSPS | | 36.5 mW (typical corner) | sign-off |
 | Chip power at 100 MSPS | | 272.9 mW (typical corner), with each partition at 40.7 mW | sign-off |
 
@@ -109,7 +109,7 @@ Results of record 027:
 | `check-lane-skew` | per-lane skew for each data edge at both corners | pass |
 | `check-netlist` | clock gate test enables on scan_en, partition density by region | pass (east block 59.9%) |
 | `check-floorplan` | placed design against the floorplan and scan targets, outline by ratio and inset | pass |
-| `check-utilization` | utilisation of the routed chip as the plan defines it, 52 to 54% | pass, 52.60% |
+| `check-utilization` | utilization of the routed chip as the plan defines it, 52 to 54% | pass, 52.60% |
 | `check-keepout` | no shape of any layer inside the keep-out in the chip's GDS | pass |
 | `check-current-density` | DC current of every grid segment and via against the technology LEF | pass: chip 48.2% of the limit at worst (Metal1), partition 10.7% |
 
@@ -118,41 +118,88 @@ Sign-off's own clock-pin slew check passes at both levels.
 
 ## Tools
 
-The project needs these installed tools and no others:
+The project needs these installed tools and no others. The versions are those of the
+machine that built record 027.
 
-- `signoff` (1.6), the project's sign-off command. Only its SIGNOFF PASS signs the design off.
-- OpenROAD-flow-scripts (at `$FLOW_HOME`) with OpenROAD and Yosys (with `read_slang`).
-- Verilator and Icarus Verilog.
-- KLayout, with its Python module under `$PYTHON_EXE`, for the seal ring, fill, layout
-  pictures and DRC.
-- The IHP SG13G2 process kit at `$PDK_ROOT/ihp-sg13g2`.
-- Python 3 (standard library) for the model and the small scripts.
+| Tool | Version | Found by |
+| --- | --- | --- |
+| `signoff`, the project's sign-off command (only its SIGNOFF PASS signs the design off) | 1.6d | `PATH` |
+| OpenROAD-flow-scripts, with OpenROAD and Yosys (`read_slang` built in) | OpenROAD 26Q2, Yosys 0.69 | `FLOW_HOME`, `PATH` |
+| Verilator | 5.046 | `PATH` |
+| Icarus Verilog | 13.0 | `PATH` |
+| KLayout, with its Python module, for the seal ring, fill, pictures and DRC | 0.30.8 | `PATH`, `PYTHON_EXE` |
+| IHP SG13G2 process kit | as installed | `PDK_ROOT` (the kit is `$PDK_ROOT/ihp-sg13g2`) |
+| Python 3 (standard library) for the model and the small scripts | 3.11 | `PATH` |
+
+`.ci/run` sets `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` to this machine's paths when they
+are unset. Outside it, set them before calling `make`.
+
+The `lock` step (`signoff lock`) compares `signoff/*.limits.toml` with the customer's
+locked copy of the limits, which is kept with the sign-off installation and not in this
+repository. Where that copy is missing the step fails, and so does `make ci`.
 
 ## Building
 
 `build/` receives every result and may be a link to a scratch disk. `NUM_CORES` sets the
-threads of every flow step (4 by default; record 027 used 8, where the build from an empty
-folder took about 3 h 30 min with both sign-off runs and the own checks). Main targets:
+threads of every flow step (4 by default). Main targets:
 
-| Command | Result |
-| --- | --- |
-| `make ci` | the landing checks, as CI runs them (the test command) |
-| `make model` | the bit-true model's own check |
-| `make target-gds`, `make target-eco`, `make target-views` | the partition to GDS, its ECO round with fill, its LEF and per-corner Liberty |
-| `make chip-gds`, `make chip-eco` | the chip to GDS with seal ring and fill, and its ECO round on the routed database |
-| `make signoff` | every level to GDS, both sign-off runs and every own check with its bad case (hours) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the pinout and the per-lane skew table in `build/handoff/`, with `MANIFEST.txt`, then checked |
-| `make help` | every target |
+| Command | Result | Time, disk |
+| --- | --- | --- |
+| `make ci` | the landing checks, as CI runs them (the test command) | 15 to 19 min, 0.8 GB |
+| `make model` | the bit-true model's own check | 20 s |
+| `make target-gds`, `make target-eco`, `make target-views` | the partition to GDS, its ECO round with fill, its LEF and per-corner Liberty | 40 min at 8 threads |
+| `make chip-gds`, `make chip-eco` | the chip to GDS with seal ring and fill, and its ECO round on the routed database | 1 h at 8 threads |
+| `make signoff` | every level to GDS, both sign-off runs and every own check with its bad case | see below |
+| `make release` | `signoff run --release` at both levels, after `make signoff` | about 1 h |
+| `make handoff HANDOFF_RUN='record NNN'` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the pinout and the per-lane skew table in `build/handoff/`, with `MANIFEST.txt`, then checked | 10 min |
+| `make help` | every target with a line on what it makes | |
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants,coverage`
-at both levels, the model check, the reset and scan simulations, the partition flow through
-global placement with its checks, `signoff run --early` on both levels and the floorplan
-check, and ends with the count of passed and failed steps.
+### The test command
 
-`make handoff HANDOFF_RUN='record NNN'` names the run that the databases come from in
-`MANIFEST.txt`, and stops without it. It checks that the hand-off is whole, with SPEF at
-each corner, and that its views agree on macros and pins (`make handoff-check-bad` shows
-the check failing). `HANDOFF_CHIP_RESULTS` points the
+The test command is `make ci`. It runs two streams side by side, so it takes about eight
+threads whatever `NUM_CORES` says. One stream runs `signoff run --only
+lock,design,bench,mutants,coverage` at both levels (with `-j 4`), the model check and the
+reset simulation. The other runs the partition flow through global placement with its
+scan and placement checks, the partition's views, the chip's synthesis, `signoff run
+--early` on both levels and the floorplan check. It ends with the count of passed and
+failed steps and the last lines of each failed step's log.
+
+Each step writes `build/ci/NAME.log` and `build/ci/NAME.result`, and each sign-off run
+its report under `build/ci/NAME/` (`report.json` and the text report). A run with
+`--only` or `--early` ends in SIGNOFF PARTIAL, because it leaves checks out, and that is
+its expected verdict. The `-bad` targets must fail on their bad input, so their logs hold
+FAIL lines while the step passes.
+
+### Sign-off
+
+`make signoff` builds every level to GDS in this order, then runs sign-off at both levels
+and every own check with its bad case:
+
+| Step | Makes | Time at 8 threads |
+| --- | --- | --- |
+| `target-gds` | the partition from RTL to a routed GDS | 28 min |
+| `target-eco`, `target-views` | its ECO round with fill, then its LEF and per-corner Liberty | 10 min |
+| `chip-gds` | the chip from RTL to a sealed, filled GDS on those views | 40 min |
+| `chip-eco` | the chip's ECO round, seal ring and fill | 20 min |
+| `signoff-target`, `signoff-chip` | `signoff run` at both levels | 20 min and 45 min |
+| own checks | each check below and its bad case | 15 min |
+
+A stage runs again only when the content of its inputs changes, so a second call skips
+what is current. `SIGNOFF_STEPS` picks some of the steps, for example
+`make signoff SIGNOFF_STEPS='signoff-chip check-keepout'`, and `SIGNOFF_DRY=1` lists each
+step's command without running it. Each step's verdict is in
+`build/signoff/steps/STEP.result` and its log beside it; the sign-off reports are in
+`build/signoff/teg_target/` and `build/signoff/teg_chip/`. The chip's `levels` check reads
+the partition's report there, so the partition's run must be current when the chip's
+starts. The build took about 12 GB of disk with the release runs.
+
+`make release` then runs `signoff run --release` at both levels into
+`build/release/NAME`. That verdict, with nothing open, is the one that signs the design
+off. `make handoff` reads the same databases and the lane table that
+`check-lane-skew` writes, so it comes after `make signoff`. It stops at once without
+`HANDOFF_RUN`, which names the run in `MANIFEST.txt`. It checks that the hand-off is
+whole, with SPEF at each corner, and that its views agree on macros and pins
+(`make handoff-check-bad` shows the check failing). `HANDOFF_CHIP_RESULTS` points the
 chip's side at another routed folder.
 
 ## Documents
