@@ -109,7 +109,7 @@ Port                  Dir  Width  Edge    Function
 ``par_data``          in   48     east    field value, or commit index in bits 31:0
 ``par_commit``        in   1      east    commit at the sample index on ``par_data[31:0]``
 ``out_valid``         out  1      east    output valid
-``out_i``, ``out_q``  out  16     east    output sample, held until the next ``out_valid``
+``out_i``, ``out_q``  out  16     east    output sample, read with ``out_valid``
 ``hazard``            out  1      east    output sample used a clamped or saturated delay
 ``test_mode``         in   1      west    scan mode
 ``scan_en``           in   1      west    scan shift enable

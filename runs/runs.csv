@@ -43,3 +43,4 @@ record,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026_teg_chip_closure_trial,2026-12-24,teg_chip,signoff,0.123,0.000,0.104,0,0,,"trial on the record 020 partition: Metal2 fill aligned to gaps (window 25.86%), ECO capacitance step, SPI shift buffer, adc_dco west padding moved east; SIGNOFF PASS 31 checks; 272.6 mW"
 027_all_clean_signoff,2026-12-24,teg_target,signoff,0.104,0.000,0.101,0,0,439814,"build from an empty folder at d442e13: SIGNOFF PASS with --release, 29 checks; extra DRC rules pass in a plain run after the fill spacing fix; 36.5 mW"
 027_all_clean_signoff,2026-12-24,teg_chip,signoff,0.075,0.000,0.099,0,0,257200,"build from an empty folder at d442e13, two flow faults fixed on the way (ECO decap room, fill spacing): SIGNOFF PASS with --release, 31 checks; every own check and bad case passes; 272.9 mW"
+029_teg_target_output_hold,2026-12-25,teg_target,bench,,,,,,,"output hold check on dut.u_targetN ports catches mutant 97 but sign-off refuses a bench that reaches inside the design, and it fails after every flush; not committed, mutant 97 listed"
