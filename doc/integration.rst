@@ -10,8 +10,10 @@ interface note (Peregrine-TEG interface), and the design behind it in the specif
 (Peregrine-TEG specification).
 
 The figures below come from record 027, in which both levels were built from RTL in one
-empty build folder at commit d442e13. The chip of that run holds the views and layout of
-the partition built in the same run.
+empty build folder at commit d442e13. Record 028 built them again in one ``make signoff``
+at commit 2787177, whose flow differs in comments only, and gave the same layout and the
+same figures. The release runs and the hand-off are those of record 028. In both runs the
+chip holds the views and layout of the partition built in the same run.
 
 Partition abstract
 ------------------
@@ -181,7 +183,7 @@ Pads
 The pad ring starts 140 um inside the die edge, and its cells are 180 um deep and 80 um
 wide. Each pad carries a 70 x 70 um bond pad, whose centre lies 105 um from the die edge.
 Every pad and bond pad position is given in the pinout (Peregrine-TEG pinout), which is
-generated from the routed chip of record 027.
+generated from the routed chip of record 028.
 
 The chip has 100 pads, 68 for signals and 32 for supplies. The supply pads are 10 VDD,
 10 VSS, 6 IOVDD and 6 IOVSS. The core pairs sit mainly on the west and east edges, where
@@ -357,7 +359,7 @@ Hand-off
 ``make handoff`` collects the views of both levels into ``build/handoff/``, one folder per
 level, and checks that they agree on macros and pins. ``HANDOFF_RUN`` must name the run
 that made the databases. ``MANIFEST.txt`` gives that run and the commit, and the source,
-size and checksum of every file. The hand-off of record 027 holds:
+size and checksum of every file. The hand-off of record 028 holds:
 
 - the layout (GDS) of the whole die, with the pad ring, bond pads, seal ring, fill and the
   four partitions merged
@@ -380,19 +382,19 @@ layout.
 What was checked
 ----------------
 
-- The partition of record 027 passed its release sign-off (SIGNOFF PASS with
+- The partition of record 028 passed its release sign-off (SIGNOFF PASS with
   ``--release``, 29 checks), with setup +0.104 ns and hold +0.101 ns at 8.5 ns, 36.5 mW
   at the typical corner and a static IR drop of 0.03%. Its DRC ran the kit's main rules,
   and its LVS and antenna checks passed.
-- The chip of record 027 passed its release sign-off (SIGNOFF PASS, 31 checks). Slack was met in
+- The chip of record 028 passed its release sign-off (SIGNOFF PASS, 31 checks). Slack was met in
   both modes at the slow, typical and fast corners (setup +0.075 ns, hold +0.099 ns), no
   pin is over its capacitance limit in either mode, and the shift port skew of
   ``core_clk`` is 0.722 ns against 1.2 ns. Its DRC ran the kit's main and density rules,
   and its LVS compared the top and found the partition inside clean by the partition's
   release run.
 - Static IR drop at the top was 0.52% (VDD) and 0.46% (VSS), and the chip drew 272.9 mW
-  at the typical corner, each with the partitions at 40.7 mW (record 027).
-- Our own checks on the record 027 layout passed, each with its bad case failing: the
+  at the typical corner, each with the partitions at 40.7 mW (record 028).
+- Our own checks on the record 028 layout passed, each with its bad case failing: the
   empty keep-out, utilisation (52.60%), clock insertion and skew over all levels, per-lane
   skew, flat timing across both levels, the scan shift simulation through every chain, the
   netlist check (partition east block at 59.9%), the floorplan and the four-state reset
@@ -407,25 +409,26 @@ What was not checked or failed
 - The kit's extra DRC rules were not run at the chip, where they did not finish on the
   whole die, nor by sign-off's release runs, which leave them out above 10,000 cells. The
   partition's plain sign-off run on the final, refilled layout of record 027 ran them and
-  passed. Its first run in record 027 had found 38 Metal2 fill spacing markers (M2Fil.b),
+  passed, and so did that of record 028. Its first run in record 027 had found 38 Metal2 fill spacing markers (M2Fil.b),
   and the fill then learned to drop any square nearer than 0.42 um to another. Our own
   spacing check reads no such marker in the chip's fill.
-- The chip's own grid current density was checked on record 027 (worst 48.2%% of the
-  limit, Metal1), and the partition's (10.7%%).
+- The chip's own grid current density was checked on record 028 (worst 48.2% of the
+  limit, Metal1), and the partition's (10.7%).
 - The top's IR and power figures count each partition at 40.7 mW, the figure of record
-  015, while the partition of record 027 draws 36.5 mW, so they are estimates.
+  012, while the partition of record 028 draws 36.5 mW, so they are estimates.
 - The board loads of 10 pF (DAC lanes, ``dac_clk``) and 5 pF (``spi_miso``,
   ``scan_out``) are above the output pads' Liberty capacitance limit, whose tables reach
   30 pF. Sign-off excuses those pad pins for that reason.
 - Sign-off did not count 1,365 Pad.fR markers where a bond pad meets its I/O cell, inside
   cells that it treats as black boxes (record 027).
 - No test reaches the TX FIFO overflow flag (record 024), and the same two TX FIFO mutants
-  survive in record 027.
+  survive in record 028. So do a clock gate's test enable tied low at the chip, and at the
+  partition its output gate held open (record 029) and bit 23 of the sample count. Both
+  levels clear the mutant bars.
 
 Status
 ------
 
-Both levels are signed off on the layouts of record 027 (SIGNOFF PASS with ``--release``
-at both levels). The build behind them stopped twice on faults of the flow, which were
-fixed at their cause before the stages behind them were done again, so one uninterrupted
-``make signoff`` from an empty folder is still to be shown.
+This is release 1.0. Both levels are signed off on the layouts of record 028, built by one
+``make signoff`` from an empty folder, with SIGNOFF PASS from ``signoff run --release`` at
+both levels and every own check and its bad case passing. Nothing is open.

@@ -44,3 +44,5 @@ record,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 027_all_clean_signoff,2026-12-24,teg_target,signoff,0.104,0.000,0.101,0,0,439814,"build from an empty folder at d442e13: SIGNOFF PASS with --release, 29 checks; extra DRC rules pass in a plain run after the fill spacing fix; 36.5 mW"
 027_all_clean_signoff,2026-12-24,teg_chip,signoff,0.075,0.000,0.099,0,0,257200,"build from an empty folder at d442e13, two flow faults fixed on the way (ECO decap room, fill spacing): SIGNOFF PASS with --release, 31 checks; every own check and bad case passes; 272.9 mW"
 029_teg_target_output_hold,2026-12-25,teg_target,bench,,,,,,,"output hold check on dut.u_targetN ports catches mutant 97 but sign-off refuses a bench that reaches inside the design, and it fails after every flush; not committed, mutant 97 listed"
+028_all_release_build,2026-12-25,teg_target,signoff,0.104,0.000,0.101,0,0,439814,"one make signoff from an empty folder at 2787177, 27 of 27 steps in 2 h 42 min, same layout as record 027; release at 5a3b7a9: SIGNOFF PASS 29 checks; 36.5 mW"
+028_all_release_build,2026-12-25,teg_chip,signoff,0.075,0.000,0.099,0,0,257200,"one make signoff from an empty folder at 2787177, every own check and bad case passes; release at 5a3b7a9: SIGNOFF PASS 31 checks; hand-off of record 028 checked; 272.9 mW"

@@ -9,19 +9,23 @@ launch, the clock-domain crossings, an SPI register port and a trajectory sequen
 
 ![Routed chip](runs/teg_chip_routed.png)
 
-Both levels are **signed off**. In record 027 both were built from RTL to GDS in an
-empty build folder, and `signoff run --release` gave SIGNOFF PASS at both levels (29
-checks for `teg_target`, 31 for `teg_chip`), with every own check and its bad case
-passing. That build needed two fixes of the flow on the way, so one uninterrupted
-`make signoff` on the final flow has still to be shown (below). The flow, constraints
-and scripts of the current commit differ from those of the build (commit d442e13) in
-comment lines only.
+This is **release 1.0**, and both levels are **signed off**. In record 028 one
+`make signoff` built both levels from RTL to GDS in an empty build folder at commit
+2787177, ran sign-off at both levels and every own check with its bad case, and passed
+every step. `signoff run --release` then gave SIGNOFF PASS at both levels (29 checks for
+`teg_target`, 31 for `teg_chip`) on those databases. The commits after 2787177 change
+documents and the Makefile's help, hand-off and release targets only, so the sources,
+constraints, flow and sign-off settings of the release are those of the build.
 
 ## Targets and results
 
-Figures are from record 027 (runs/027_all_clean_signoff.rst), the build in an empty
-folder at commit d442e13, unless the last column names another run. Sign-off figures are
-also in `runs/signoff.csv`, and every run is listed in `runs/runs.csv`.
+Figures are from record 028 (runs/028_all_release_build.rst), the build in an empty
+folder at commit 2787177, unless the last column names another run. Record 028 gave the
+same layout and the same figures as record 027. Every run is listed in `runs/runs.csv`.
+The sign-off figures in `runs/signoff.csv` were written by `signoff run --record` on
+record 027's databases. That chip run ended in SIGNOFF FAIL only because the partition's
+sign-off folder still held an older run, and record 028's release runs passed their
+`record` check against the file.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -39,8 +43,8 @@ also in `runs/signoff.csv`, and every run is listed in `runs/runs.csv`.
 | DAC window at the slow corner | setup and hold margins near equal | setup 1.238 ns, hold 1.548 ns (worst lane and edge) | `make check-lane-skew` |
 | Per-lane skew, each lane, each data edge | at most 0.6 ns | worst 0.343 ns (dac_i, rising data, slow) | `make check-lane-skew`, `runs/lane_skew.rst` |
 | Static IR drop | 1% in the partition, 2% at the top | partition 0.03%; top 0.52% (VDD) and 0.46% (VSS) with each partition at 40.7 mW | sign-off |
-| Partition cells | 17,000 (estimate) | 26,435 at FRAC_W = 8 with Booth multipliers (without ABC buffers) | record 015 |
-| Top cells | 14,000 (estimate) | 7,154 (without ABC buffers) | record 019 |
+| Partition cells | 17,000 (estimate) | 26,437 at FRAC_W = 8 with Booth multipliers, without ABC buffers (33,681 with them, sign-off's `synth_cells`) | synthesis (`cells.txt`) |
+| Top cells | 14,000 (estimate) | 7,147 without ABC buffers (7,577 with them) | synthesis (`cells.txt`) |
 | Utilization | 53% (52 to 54%) | 52.60% routed | `make check-utilization` |
 | Partition power at 100 MSPS | | 36.5 mW (typical corner) | sign-off |
 | Chip power at 100 MSPS | | 272.9 mW (typical corner), with each partition at 40.7 mW | sign-off |
@@ -57,32 +61,35 @@ chip testbench (12 runs; mutants and coverage pass at both levels), constraints 
 both levels from RTL to a routed, filled and sealed GDS by `make`, the ECO stages of both
 levels, sign-off of both levels, the chip's outline for 53% with its derived floorplan,
 the empty keep-out, the SPI window, the centred DAC window, the balanced `adc_dco` port
-registers, the hand-off (`make handoff`) and the project's own checks (below).
-`signoff/pending` is empty.
-
-Open:
-
-- One uninterrupted `make signoff` from an empty folder. Record 027's build stopped twice
-  on faults of the flow (a decap-blocked ECO buffer, and fill squares too close in the
-  gap-aligned Metal2 pass). Each was fixed at its cause and the stages behind it were done
-  again in the same folder, the last of them (partition fill, chip GDS) by their own
-  targets.
+registers, the hand-off (`make handoff`), the project's own checks (below), one
+uninterrupted `make signoff` from an empty folder (record 028) and the release runs at
+both levels. `signoff/pending` is empty, and no item is open.
 
 Weaknesses seen and left as they are:
 
-- TX FIFO overflow was not reached by any stimulus at the pins, in range or out of it
-  (record 024), so two TX FIFO mutants survive. No test reaches the flag's logic.
+- Five mutants survive, while both levels clear the mutant bars (record 028: the chip
+  27 of 30 and 20 of 20 in control logic, the partition 30 of 30 and 18 of 20).
+  TX FIFO overflow was not reached by any stimulus at the pins, in range or out of it
+  (record 024), so the chip's mutants 13 and 20 in that FIFO survive. Mutant 17 ties a
+  clock gate's test enable low, which shows only in scan shift, and the bench does not
+  shift. The partition's mutant 97 opens its output register's clock gate in every
+  cycle, which shows only at the partition's outputs between samples. Sign-off refuses a
+  bench that reaches inside the design, and the summer reads those outputs only with
+  `out_valid` (record 029). Mutant 108 sticks bit 23 of the trajectory's sample count,
+  which no short run reaches.
+- The partition's sign-off runs 11 of the chip bench's 12 runs and leaves out
+  `+test=stop_play`, which exercises the top's sequencer.
 - The partitions' power enters the chip's IR analysis as 40.7 mW per instance (the
-  partition figure of record 012), while record 027's partition draws 36.5 mW, so the
+  partition figure of record 012), while record 028's partition draws 36.5 mW, so the
   top's drop is an estimate on the safe side.
 - The partition's Liberty views are written with the typical extraction at every corner.
   The kit's extraction rules hold one RC corner, and sign-off's slow and fast runs scale
   its capacitance, so the views' slow and fast wires are slightly off from sign-off's.
 - The chip's DRC runs without the kit's extra rules, which hold the fill spacing rule
-  (M2Fil.b). Our own spacing check of the chip's fill reads 0 (record 027).
+  (M2Fil.b). Our own spacing check of the chip's fill reads 0 (record 027, the same layout).
 - The per-level shares of the core_clk skew are exceeded, while the whole tree meets its
   limit: the top's own registers spread 0.625 ns against a 0.35 ns share and each
-  partition's 0.335 ns against 0.3 ns (record 027, slow).
+  partition's 0.335 ns against 0.3 ns (record 028, slow).
 - A held PLAY can wait for the rest of a long stopped segment (W is 32 bits), with
   SEQ_PLAYING at 1 meanwhile.
 - The ECO's detailed routing redraws short pieces of some kept clock nets; their timing
@@ -98,7 +105,7 @@ An RTL change needs a reason from a report, a review or a failing test, and is r
 ## Own checks
 
 `make signoff` runs them after both sign-off runs, each with its bad case, which must fail.
-Results of record 027:
+Results of record 028:
 
 | Check | What it holds | Result |
 | --- | --- | --- |
@@ -119,7 +126,7 @@ Sign-off's own clock-pin slew check passes at both levels.
 ## Tools
 
 The project needs these installed tools and no others. The versions are those of the
-machine that built record 027.
+machine that built record 028.
 
 | Tool | Version | Found by |
 | --- | --- | --- |
@@ -150,8 +157,8 @@ threads of every flow step (4 by default). Main targets:
 | `make target-gds`, `make target-eco`, `make target-views` | the partition to GDS, its ECO round with fill, its LEF and per-corner Liberty | 40 min at 8 threads |
 | `make chip-gds`, `make chip-eco` | the chip to GDS with seal ring and fill, and its ECO round on the routed database | 1 h at 8 threads |
 | `make signoff` | every level to GDS, both sign-off runs and every own check with its bad case | see below |
-| `make release` | `signoff run --release` at both levels, after `make signoff` | about 1 h |
-| `make handoff HANDOFF_RUN='record NNN'` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the pinout and the per-lane skew table in `build/handoff/`, with `MANIFEST.txt`, then checked | 10 min |
+| `make release` | `signoff run --release` at both levels, after `make signoff` | about 50 min |
+| `make handoff HANDOFF_RUN='record NNN'` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the pinout and the per-lane skew table in `build/handoff/`, with `MANIFEST.txt`, then checked | 1 min |
 | `make help` | every target with a line on what it makes | |
 
 ### The test command
@@ -175,14 +182,19 @@ FAIL lines while the step passes.
 `make signoff` builds every level to GDS in this order, then runs sign-off at both levels
 and every own check with its bad case:
 
-| Step | Makes | Time at 8 threads |
+| Step | Makes | Time at 8 threads (record 028) |
 | --- | --- | --- |
 | `target-gds` | the partition from RTL to a routed GDS | 28 min |
 | `target-eco`, `target-views` | its ECO round with fill, then its LEF and per-corner Liberty | 10 min |
-| `chip-gds` | the chip from RTL to a sealed, filled GDS on those views | 40 min |
-| `chip-eco` | the chip's ECO round, seal ring and fill | 20 min |
-| `signoff-target`, `signoff-chip` | `signoff run` at both levels | 20 min and 45 min |
-| own checks | each check below and its bad case | 15 min |
+| `chip-gds` | the chip from RTL to a sealed, filled GDS on those views | 39 min |
+| `chip-eco` | the chip's ECO round, seal ring and fill | 21 min |
+| `signoff-target`, `signoff-chip` | `signoff run` at both levels | 17 min and 35 min |
+| own checks | each check below and its bad case | 11 min |
+
+The whole call took 2 h 42 min from an empty folder in record 028, and the folder then
+held 9 GB with the release runs and the hand-off. No flow step needed more than 3 GB of
+memory. The sign-off runs need more, and with both chip runs side by side 28 GB of the
+machine's 47 GB stayed free.
 
 A stage runs again only when the content of its inputs changes, so a second call skips
 what is current. `SIGNOFF_STEPS` picks some of the steps, for example
@@ -191,7 +203,7 @@ step's command without running it. Each step's verdict is in
 `build/signoff/steps/STEP.result` and its log beside it; the sign-off reports are in
 `build/signoff/teg_target/` and `build/signoff/teg_chip/`. The chip's `levels` check reads
 the partition's report there, so the partition's run must be current when the chip's
-starts. The build took about 12 GB of disk with the release runs.
+starts.
 
 `make release` then runs `signoff run --release` at both levels into
 `build/release/NAME`. That verdict, with nothing open, is the one that signs the design
