@@ -15,7 +15,8 @@ This is **release 1.0**, and both levels are **signed off**. In record 028 one
 every step. `signoff run --release` then gave SIGNOFF PASS at both levels (29 checks for
 `teg_target`, 31 for `teg_chip`) on those databases. The commits after 2787177 change
 documents and the Makefile's help, hand-off and release targets only, so the sources,
-constraints, flow and sign-off settings of the release are those of the build.
+constraints, flow and sign-off settings of the release are those of the build. The
+release commit is f868c7a, which adds record 028 and these documents.
 
 ## Targets and results
 
