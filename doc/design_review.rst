@@ -5,8 +5,9 @@ The plan was reviewed before any design work, against the requirements alone. Ev
 came with a concrete failing case, was checked against the plan and the kit's views, and led
 to the fix below, which the specification now carries. Rows 1 to 21 are the first review and
 rows 22 to 25 a second review of the fixed plan. Rows 26 to 32 come from a review of the
-SPI budget, the die outline and the sequencer at RTL freeze. Serious findings come first
-within each review.
+SPI budget, the die outline and the sequencer at RTL freeze. Rows 33 to 36 come from a
+review of the plan for release 1.1, which adds the held-PLAY status bit as an ECO on the
+released chip. Serious findings come first within each review.
 
 A run named by its plusargs is a run of the chip testbench. Other rows name the sign-off
 check or our own script that covers them. Where the run is left empty, the covering test is
@@ -319,3 +320,43 @@ described and its run is not yet named.
      - A directed test that fails on the frozen sequencer (12,409 errors) and passes on
        the fixed one.
      - ``+test=stop_play``, run record 024
+   * - 33
+     - serious
+     - The plan added scan flops for the new bit. Bit 20 of the read mux already carries
+       OVR_COUNT, RX_OFFSET, SAMPLE_INDEX, SEQ_START and TABLE_DATA_LO, so
+       ``u_regs.acknowledge_data[20]`` and bit 20 of the SPI read shift register exist in
+       release 1.0, and a new register of that name would collide with them.
+     - The ECO is combinational. The STATUS term joins the logic in front of
+       ``acknowledge_data[20]`` with one new load on ``play_held``. No register, tree or
+       chain changes, and the clock tree is on the frozen check's keep list.
+     - The frozen check (clock tree, placement) and equivalence against the patched
+       synthesis in the ECO's sign-off, and the scan shift check on the edited chip.
+     - ``signoff/teg_chip_seq_held.toml``, run record 031
+   * - 34
+     - serious
+     - The plan built the ECO from a cell-by-cell difference between the released netlist
+       and the patched synthesis. The released netlist has scan flops, tree, repair and
+       hold cells, and ABC names gates afresh in every synthesis, so the difference lists
+       thousands of cells and nets with several drivers.
+     - The ECO script makes the one edit by hand on the routed database, finding the
+       register and its inputs by name, and equivalence against the patched synthesis
+       proves it.
+     - Equivalence and the RTL comparison in the ECO's sign-off.
+     - ``make seq-held``, run record 031
+   * - 35
+     - serious
+     - A bound on rerouted nets taken from the netlist difference fails a correct ECO,
+       because the detailed router also redraws untouched clock nets at pin access, and
+       the frozen check counts every net whose wires changed.
+     - The bound is set from a trial round of the same edit on the released database.
+       Cells moved stays at 0.
+     - The ECO's goals on the frozen check's figures.
+     - ``signoff/teg_chip_seq_held.toml``, run record 031
+   * - 36
+     - serious
+     - The plan listed the filler and decap cells that make way as exceptions of the
+       frozen check. Its placement item does not compare cells without signal pins, so the
+       patterns match nothing, and the check fails on exceptions that match nothing.
+     - No exception. The placement item already leaves fill and decap cells out.
+     - The frozen check's placement item on the edited chip.
+     - ``signoff/teg_chip_seq_held.toml``, run record 031

@@ -215,6 +215,8 @@ Bit      Name               Kind    Set when
 17       SEQ_PLAYING        live    the sequencer is playing
 18       SEQ_TABLE          live    the table being played (or last played)
 19       SEQ_ARMED          live    the other table is armed for a swap
+20       SEQ_HELD           live    a PLAY is held (see "Held PLAY"), from
+                                    release 1.1. Reads 0 in release 1.0
 =======  =================  ======  ==============================================
 
 RX_OVERFLOW, TX_UNDERRUN and TX_OVERFLOW never occur while both clocks run in their
@@ -305,6 +307,10 @@ reads no entry and nothing reaches the targets:
 
 - SEQ_PLAYING reads 1, and SEQ_POSITION reads entry 0 of the table that PLAY_TABLE
   selected at the PLAY write.
+- From release 1.1, SEQ_HELD reads 1. It rises in the core cycle after the PLAY write,
+  stays 1 up to and including the cycle in which play starts, and is 0 from the next
+  cycle. A PLAY that starts at once never sets it, so the host can tell a held PLAY from
+  play and either wait or write STOP.
 - Writes to that table are refused.
 - A further PLAY is ignored, and ARM arms the other table.
 - STOP cancels the held PLAY, and so does every reset.
@@ -350,9 +356,16 @@ Requests that meet
        commit's sample c', so that commit loads no SET of the new play. SEQ_START is
        read then and is on time from c' + 2 on
    * - STOP while a PLAY is held
-     - the held PLAY is cancelled
+     - the held PLAY is cancelled, and SEQ_HELD (release 1.1) is 0 from the cycle after
+       the STOP write
    * - reset while a PLAY is held
-     - the held PLAY and the outstanding commit are dropped
+     - the held PLAY and the outstanding commit are dropped, and SEQ_HELD (release 1.1)
+       is 0 from the first cycle of the reset
+   * - STATUS read in the cycle in which a held PLAY starts play (release 1.1)
+     - SEQ_HELD and SEQ_PLAYING both read 1. A read one cycle later gives SEQ_HELD 0
+   * - STATUS read after the PLAY write that is held (release 1.1)
+     - SEQ_HELD reads 1, since an SPI access always lands at least one core cycle after
+       the previous one
    * - SEQ_START written while a PLAY is held
      - applies to the held PLAY
    * - SPI access during a core reset

@@ -699,6 +699,12 @@ the partition pins at least one cycle after the old commit has landed, and the p
 need no change. STOP clears ``play_held``, and every restart clears both registers while
 flush clears the partitions' pending commit.
 
+From release 1.1 the host can see the hold. STATUS[20] SEQ_HELD is ``play_held`` itself,
+read like SEQ_PLAYING through the register read mux, so it is 1 from the cycle after a held
+PLAY write through the cycle in which play starts (Peregrine-TEG interface, section
+"Registers"). Release 1.0 reads 0 there. The bit is added to the released layout as a
+combinational change in front of the existing read data register, see "Release 1.1" below.
+
 Pad ring and pinout
 -------------------
 

@@ -1,13 +1,3 @@
-[vars]
-chip = "build/teg_chip/results/ihp-sg13g2/teg_chip/eco"
-views = "build/teg_target/views"
-target = "build/teg_target/results/ihp-sg13g2/teg_target/eco"
-
-[files]
-synth = "$chip/1_2_yosys.v"
-odb = "$chip/6_final.odb"
-gds = "$chip/6_final.gds"
-
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]

@@ -71,9 +71,12 @@ chip-eco-repair: ## slew, setup, hold and shift hold repair on the routed chip, 
 # so the variant's folder links the synthesised netlist of base.
 chip_eco_klayout = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
+# A functional ECO links its own synthesis instead.
+CHIP_ECO_SYNTH ?= ../base/1_2_yosys.v
+
 chip-eco-gds: ## final report and GDS of the ECO variant, with seal ring and fill
 	$(call orfs,teg_chip,FLOW_VARIANT=$(CHIP_ECO_VARIANT) do-6_report do-gds)
-	ln -sf ../base/1_2_yosys.v $(chip_eco_results)/1_2_yosys.v
+	ln -sf $(CHIP_ECO_SYNTH) $(chip_eco_results)/1_2_yosys.v
 	die=($$(awk '$$1 == "DIEAREA" { print $$7 / 1000, $$8 / 1000 }' $(chip_eco_results)/6_final.def)); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(chip_eco_klayout) klayout -n sg13g2 -zz -r $(chip_eco_klayout)/tech/scripts/sealring.py \
 	    -rd width=$${die[1]} -rd height=$${die[0]} -rd output=$(abspath $(chip_eco_results))/seal_ring.gds
@@ -94,8 +97,11 @@ chip-eco-timing: ## the ECO layout extracted again and timed one mode and corner
 # chip's, and those that differ are listed.
 chip_eco_kept = openroad -no_init -no_splash -exit flow/teg_chip/eco_kept.tcl >/dev/null
 
+# The layout that an ECO starts from
+CHIP_ECO_START ?= $(chip_eco_base)/6_final.odb
+
 chip-eco-kept: ## clock and DAC lane nets whose wires differ between the routed chip and its ECO
-	KEPT_ODB=$(chip_eco_base)/6_final.odb KEPT_OUTPUT=$(chip_eco_results)/kept_base.txt $(chip_eco_kept)
+	KEPT_ODB=$(CHIP_ECO_START) KEPT_OUTPUT=$(chip_eco_results)/kept_base.txt $(chip_eco_kept)
 	KEPT_ODB=$(chip_eco_results)/6_final.odb KEPT_OUTPUT=$(chip_eco_results)/kept_eco.txt $(chip_eco_kept)
 	diff $(chip_eco_results)/kept_base.txt $(chip_eco_results)/kept_eco.txt | awk '$$1 == ">" { print $$2 }' \
 	    >$(chip_eco_results)/kept_changed.txt
