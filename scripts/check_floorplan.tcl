@@ -453,7 +453,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
             set net [[$inst findITerm SCD] getNet]
         } elseif {[string match scan_out_gate_* [$inst getName]]} {
             set net [[$inst findITerm A] getNet]
-        } elseif {[string match sg13g2_dl* $master]} {
+        } elseif {[string match {sg13g2_dl[hl]*} $master]} {
             incr latches
             set net [[$inst findITerm D] getNet]
         } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] \

@@ -1,5 +1,18 @@
 # PROJECT CHECKS
-CHECKS_BUILD := $(BUILD)/checks
+# The checks read the chip from one variant of its flow, the released ECO round unless
+# CHIP_VARIANT names another. Another variant is read from its own folder alone, never
+# from an older round, and its outputs go to folders that carry its name. The partition
+# is read from its own rounds whatever the variant.
+CHIP_VARIANT ?= eco
+chip_variant_results = $(BUILD)/teg_chip/results/ihp-sg13g2/teg_chip/$(CHIP_VARIANT)
+variant_suffix = $(if $(filter eco,$(CHIP_VARIANT)),,_$(CHIP_VARIANT))
+variant_level = $(and $(filter teg_chip,$(1)),$(variant_suffix))
+
+# $(call variant_needs,CHECK,FILES) stops a check on another variant that lacks a file.
+variant_needs = $(if $(variant_suffix),@for file in $(2); do \
+	[ -f $$file ] || { echo "FAIL $(1): CHIP_VARIANT=$(CHIP_VARIANT) has no $$file"; exit 1; }; done)
+
+CHECKS_BUILD := $(BUILD)/checks$(variant_suffix)
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: checks check-reset-x check-reset-x-bad check-scan check-scan-bad check-keepout check-keepout-bad
@@ -20,7 +33,9 @@ $(io_model): $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v scripts/checks.mk
 
 # FOUR-STATE RESET SIMULATION
 reset_x_build := $(CHECKS_BUILD)/reset_x
-reset_x_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECKS_DESIGN ?= design.json
+design_rtl = $(if $(wildcard $(1)),$(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
+reset_x_rtl = $(call design_rtl,$(CHECKS_DESIGN))
 reset_x_models = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(io_model) \
 	$(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -35,18 +50,20 @@ reset_x_run = iverilog -g2012 -DFUNCTIONAL -s teg_reset_tb -o $(1)/reset_tb.vvp 
 	grep -q '^PASS reset_x' $(1)/run.log
 
 check-reset-x: $(io_model) ## four-state simulation: no control output unknown after rst_n
+	$(if $(wildcard $(CHECKS_DESIGN)),,@echo "FAIL check-reset-x: no design file $(CHECKS_DESIGN)"; exit 1)
 	@mkdir -p $(reset_x_build)
 	@$(call reset_x_run,$(reset_x_build),$(reset_x_rtl))
 
-# The same run on a copy of the RTL whose SPI request toggle has lost its reset must
-# fail, and must name that toggle.
+# The same run on a copy of the released RTL whose SPI request toggle has lost its reset
+# must fail, and must name that toggle.
 reset_x_bad := $(CHECKS_BUILD)/reset_x_bad
+reset_x_bad_rtl = $(call design_rtl,design.json)
 check-reset-x-bad: $(io_model) ## the reset simulation fails on RTL with one reset removed
 	rm -rf $(reset_x_bad)
 	mkdir -p $(reset_x_bad)/rtl
-	cp $(reset_x_rtl) $(reset_x_bad)/rtl/
+	cp $(reset_x_bad_rtl) $(reset_x_bad)/rtl/
 	scripts/reset_xsim/remove_line.py rtl/teg_spi.sv 'request_toggle <= 1'"'"'b0;' $(reset_x_bad)/rtl/teg_spi.sv
-	@if ( $(call reset_x_run,$(reset_x_bad),$(addprefix $(reset_x_bad)/,$(reset_x_rtl))) ); then \
+	@if ( $(call reset_x_run,$(reset_x_bad),$(addprefix $(reset_x_bad)/,$(reset_x_bad_rtl))) ); then \
 	    echo "FAIL check-reset-x-bad: the run passed without the reset"; exit 1; \
 	elif ! grep -q '^X at .*dut.request_toggle' $(reset_x_bad)/run.log; then \
 	    echo "FAIL check-reset-x-bad: the run failed, but not on request_toggle"; exit 1; \
@@ -65,7 +82,8 @@ scan_models := $(scan_build)/cells.v scripts/scan_shift/sg13g2_slgcp_1.v $(io_mo
 	    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
 # The most advanced database of each level
-scan_odb = $(firstword $(wildcard $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco/6_final.odb $(addprefix $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+scan_rounds = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco/6_final.odb $(addprefix $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)
+scan_odb = $(firstword $(wildcard $(if $(call variant_level,$(1)),$(chip_variant_results)/6_final.odb,$(call scan_rounds,$(1)))))
 
 # Standard cells as read_liberty gives them
 $(scan_build)/cells.v: $(scan_liberty)
@@ -107,6 +125,7 @@ check-scan-target: $(scan_build)/cells.v $(io_model)
 	@$(call scan_run,$(scan_build)/teg_target,teg_target,$(scan_build)/teg_target/netlist.v)
 
 check-scan-chip: $(scan_build)/cells.v $(io_model)
+	$(call variant_needs,check-scan,$(chip_variant_results)/6_final.odb)
 	@$(call scan_netlist,teg_chip)
 	@$(call scan_netlist,teg_target)
 	@$(call scan_run,$(scan_build)/teg_chip,teg_chip,$(scan_build)/teg_chip/netlist.v \
@@ -138,9 +157,9 @@ check-scan-bad: check-scan-target ## the scan check fails on netlists with one c
 # EMPTY KEEP-OUT
 # The process monitor's square is read from the routed database, the same source as the
 # fill's blockage, and the flattened GDS may hold no shape of any layer inside it.
-KEEPOUT_ODB ?= $(BUILD)/teg_chip/results/ihp-sg13g2/teg_chip/eco/6_final.odb
-KEEPOUT_GDS ?= $(BUILD)/teg_chip/results/ihp-sg13g2/teg_chip/eco/6_final.gds
-keepout_build := $(BUILD)/checks_keepout/check
+KEEPOUT_ODB ?= $(chip_variant_results)/6_final.odb
+KEEPOUT_GDS ?= $(chip_variant_results)/6_final.gds
+keepout_build := $(BUILD)/checks_keepout$(variant_suffix)/check
 
 # $(call keepout_run,GDS,LOG)
 keepout_run = \
@@ -154,6 +173,7 @@ keepout_run = \
 	status=$$?; cat $(2); exit $$status
 
 check-keepout: ## no shape of any layer inside the keep-out of the chip's GDS
+	$(call variant_needs,check-keepout,$(KEEPOUT_ODB) $(KEEPOUT_GDS))
 	@$(call keepout_run,$(KEEPOUT_GDS),$(keepout_build)/check.log)
 
 # The kit's window density rules over the keep-out, for the fill beside it
@@ -167,8 +187,9 @@ keepout-density: ## density of each layer in the kit's density windows that over
 	$(PYTHON_EXE) scripts/keepout/window_density.py $(KEEPOUT_GDS) teg_chip --box $$box
 
 # A copy of the GDS with one Metal3 shape at the keep-out's centre must fail on it.
-keepout_bad := $(BUILD)/checks_keepout/bad
+keepout_bad := $(BUILD)/checks_keepout$(variant_suffix)/bad
 check-keepout-bad: ## the keep-out check fails on a copy of the GDS with a shape inside the keep-out
+	$(call variant_needs,check-keepout-bad,$(KEEPOUT_ODB) $(KEEPOUT_GDS))
 	@rm -rf $(keepout_bad); mkdir -p $(keepout_bad)
 	@KEEPOUT_ODB=$(KEEPOUT_ODB) openroad -no_init -no_splash -threads 2 -exit scripts/keepout/keepout_box.tcl \
 	    >$(keepout_bad)/box.log 2>&1; \

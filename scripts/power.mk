@@ -1,13 +1,14 @@
 # PROJECT POWER CHECKS
-POWER_BUILD := $(BUILD)/power
+POWER_BUILD := $(BUILD)/power$(variant_suffix)
 POWER_THREADS ?= 4
 power_lef := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # DC CURRENT DENSITY
 # Each level's sign-off run leaves the solver's current in every grid segment and via
-# in ir/NET.current.csv, and the database it solved in layout/final.odb.
+# in ir/NET.current.csv, and the database it solved in layout/final.odb. A chip variant
+# other than eco has a sign-off run of its own (teg_chip_seq_held for seq_held).
 CURRENT_TARGET_RUN ?= $(BUILD)/signoff/teg_target
-CURRENT_CHIP_RUN ?= $(BUILD)/signoff/teg_chip
+CURRENT_CHIP_RUN ?= $(BUILD)/signoff/teg_chip$(variant_suffix)
 current_build := $(POWER_BUILD)/current
 
 # $(call current_run,RUN FOLDER,LEVEL,OUTPUT FOLDER)
@@ -58,7 +59,7 @@ check-current-density-bad: ## the current check fails on a partition run with on
 # UTILIZATION AT THE FINAL LAYOUT
 # The floorplan check measures the placed levels. This one counts the routed chip with
 # each partition's cells from its own final database, after trees, repair and the ECO.
-UTIL_CHIP_ODB ?= $(BUILD)/teg_chip/results/ihp-sg13g2/teg_chip/eco/6_final.odb
+UTIL_CHIP_ODB ?= $(chip_variant_results)/6_final.odb
 UTIL_TARGET_ODB ?= $(BUILD)/teg_target/results/ihp-sg13g2/teg_target/eco/6_final.odb
 utilization_build := $(POWER_BUILD)/utilization
 utilization_run = UTIL_CHIP_ODB=$(1) UTIL_TARGET_ODB=$(UTIL_TARGET_ODB) \
@@ -66,6 +67,7 @@ utilization_run = UTIL_CHIP_ODB=$(1) UTIL_TARGET_ODB=$(UTIL_TARGET_ODB) \
 
 .PHONY: check-utilization check-utilization-bad
 check-utilization: ## standard-cell and macro area of every level over the core less the keep-out, on the routed chip
+	$(call variant_needs,check-utilization,$(UTIL_CHIP_ODB))
 	@$(call utilization_run,$(UTIL_CHIP_ODB))
 
 # The generated bad cases change the chip's cell area. With 0.5 mm2 of flip-flops stacked

@@ -1,13 +1,15 @@
 # PROJECT TIMING CHECKS
-TIMING_BUILD := $(BUILD)/timing
+TIMING_BUILD := $(BUILD)/timing$(variant_suffix)
 TIMING_THREADS ?= 4
 timing_scripts := scripts/timing
 timing_openroad := openroad -no_init -no_splash -threads $(TIMING_THREADS) -exit
 timing_corners := slow fast
 
 # Latest database of each level that has a clock tree, which the flows leave in place. A
-# level's ECO round, where it has one, comes after its base flow.
-timing_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(if $(wildcard $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco/6_final.odb),eco,base)
+# level's ECO round, where it has one, comes after its base flow. The chip's CHIP_VARIANT,
+# when it is not eco, is read alone.
+timing_round = $(if $(wildcard $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco/6_final.odb),eco,base)
+timing_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(if $(call variant_level,$(1)),$(CHIP_VARIANT),$(call timing_round,$(1)))
 timing_tree_odb = $(firstword $(wildcard $(addprefix $(call timing_results,$(1))/,6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb)))
 timing_views := $(or $(teg_chip_views),$(BUILD)/teg_target/views)
 
@@ -35,6 +37,7 @@ lane_run = \
 	    --csv $(2)/lane_skew.csv --table $(2)/lane_skew.rst
 
 check-lane-skew: ## per-lane skew of the converter lanes at both corners, table for hand-off
+	$(call variant_needs,check-lane-skew,$(chip_variant_results)/6_final.odb)
 	@$(call lane_run,$(LANE_ODB),$(lane_build))
 	@cp $(lane_build)/lane_skew.csv $(lane_build)/lane_skew.rst $(TIMING_BUILD)/
 
@@ -42,6 +45,7 @@ check-lane-skew: ## per-lane skew of the converter lanes at both corners, table 
 # must fail on the adc_q lane.
 lane_bad := $(TIMING_BUILD)/lane_bad
 check-lane-skew-bad: ## the lane check fails on a chip with one ADC bit delayed
+	$(call variant_needs,check-lane-skew-bad,$(chip_variant_results)/6_final.odb)
 	@odb='$(LANE_ODB)'; [ -n "$$odb" ] || { echo "FAIL check-lane-skew-bad: no teg_chip database with a clock tree"; exit 1; }; \
 	mkdir -p $(lane_bad); \
 	TIMING_SCRIPTS=$(timing_scripts) LANE_VIEWS=$(timing_views) LANE_ODB=$$odb LANE_BAD_ODB=$(lane_bad)/teg_chip.odb \
@@ -87,6 +91,7 @@ flat_session = \
 
 .PHONY: timing-levels check-clock-levels check-clock-levels-bad check-flat-timing check-flat-timing-bad
 timing-levels:
+	$(call variant_needs,$(or $(TIMING_CHECK),timing-levels),$(addprefix $(chip_variant_results)/6_final.,odb v spef))
 	@$(call level_prepare,teg_target,$(or $(TIMING_CHECK),timing-levels))
 	@$(call level_prepare,teg_chip,$(or $(TIMING_CHECK),timing-levels))
 
@@ -180,6 +185,7 @@ netlist_run = \
 
 .PHONY: check-netlist check-netlist-bad
 check-netlist: ## clock gate test enables on scan_en at both levels, partition density by region
+	$(call variant_needs,check-netlist,$(chip_variant_results)/6_final.odb)
 	@mkdir -p $(netlist_build); status=0; \
 	( $(call netlist_run,teg_target,$(call timing_level_odb,teg_target),$(netlist_build)/teg_target.log) ) || status=1; \
 	( $(call netlist_run,teg_chip,$(call timing_level_odb,teg_chip),$(netlist_build)/teg_chip.log) ) || status=1; \

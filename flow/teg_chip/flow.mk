@@ -94,8 +94,12 @@ chip_check = CHECK_CONFIG_TOP=flow/teg_chip/config.mk CHECK_CONFIG_TARGET=flow/t
 	CHECK_TARGET_ODB=$(teg_target_work)/teg_target.place.odb \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
+# A chip variant other than eco is an edit of the routed chip, so it is checked routed.
+chip_check_odb = $(if $(variant_suffix),$(chip_variant_results)/6_final.odb,$(teg_chip_work)/teg_chip.place.odb)
+
 check-floorplan: chip-place ## hold both placed levels to the floorplan and scan targets
-	CHECK_TOP_ODB=$(teg_chip_work)/teg_chip.place.odb $(chip_check)
+	$(call variant_needs,check-floorplan,$(chip_check_odb))
+	CHECK_TOP_ODB=$(chip_check_odb) $(chip_check)
 
 # The bad case is a generated DEF with known faults. The check must fail on it, and on
 # each of the faults named here.
