@@ -360,7 +360,10 @@ Requests that meet
        the STOP write
    * - reset while a PLAY is held
      - the held PLAY and the outstanding commit are dropped, and SEQ_HELD (release 1.1)
-       is 0 from the first cycle of the reset
+       is 0 from the first cycle of the reset pulse (see "Resets")
+   * - PLAY written in the core cycle in which SAMPLE_INDEX first exceeds c'
+     - held for one cycle, and play starts in the next cycle. SEQ_HELD (release 1.1)
+       reads 1 in that one cycle only
    * - STATUS read in the cycle in which a held PLAY starts play (release 1.1)
      - SEQ_HELD and SEQ_PLAYING both read 1. A read one cycle later gives SEQ_HELD 0
    * - STATUS read after the PLAY write that is held (release 1.1)

@@ -998,3 +998,34 @@ workload run drives 100 MSPS and prints two figures:
 Our own scripts measure what the sign-off command does not. These are the per-lane skew at
 both corners, clock insertion and skew across the levels, flat timing, utilisation, DC
 current density, the scan shift simulation and a four-state reset simulation.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, STATUS[20] SEQ_HELD, made as an ECO
+on the released routed chip rather than as a rebuild. Only the top's logic changes, and only
+combinationally, so no register, clock tree, scan chain, pad, partition or grid changes.
+
+- Bit 20 of the read mux already carries OVR_COUNT, RX_OFFSET, SAMPLE_INDEX, SEQ_START and
+  TABLE_DATA_LO, so ``u_regs.acknowledge_data[20]`` and bit 20 of the SPI read shift
+  register exist in release 1.0. STATUS reads 0 there.
+- The new input of ``acknowledge_data[20]`` is its old input OR (``access_address`` is
+  STATUS AND ``play_held`` AND NOT refused), where refused is ``access_valid`` AND
+  ``core_reset_active``. The old input is 0 at the STATUS address and for a refused access,
+  so the new input equals the patched RTL's in every state.
+- The term takes eight cells: three 4-input NORs and a 3-input NOR for the address, a gate
+  for refused, a 4-input AND, an AND of ``access_address[1]`` with ``play_held``, and an
+  AND-OR in front of the register's D pin. They are placed on free sites within 10 um of
+  the register, where fill and decap cells make way.
+- ``core_reset_active`` is set at reset, and the kit's scan flops only reset to 0, so
+  synthesis stores it inverted. The gate for refused follows the stored polarity.
+
+The RTL and testbench changes are a patch (``eco/seq_held/seq_held.patch``). Make applies
+it to a copy of the sources under ``build/eco/seq_held/src`` and synthesises the copy with
+the released settings into a folder of its own, since release 1.0's equivalence check reads
+the released synthesis. The equivalence check of the ECO's sign-off compares the edited
+chip with that synthesis, and its RTL check with the patched RTL. Its frozen check keeps
+the ports, pins, pin order, outline, clock tree and placement of release 1.0.
+
+The new term costs the read path to ``acknowledge_data[20]`` one gate (0.17 ns at the slow
+corner). That path has over 2 ns of slack, and the chip's worst paths lie elsewhere.

@@ -24,12 +24,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the change is one combinational term in front of an existing register, so every port, pin, clock tree cell and placed cell of release 1.0 stays where it was"
 
 # ECO TARGETS
-# Seven cells make the term: the STATUS address decode, the play_held gate and the OR in
-# front of the register.
+# Eight cells make the term: the STATUS address decode with the refused access, the
+# play_held gate and the OR in front of the register.
 [[goal]]
 figure = "cells_added"
-min = 7
-max = 7
+min = 8
+max = 8
 
 [[goal]]
 figure = "cells_moved"

@@ -31,6 +31,13 @@ proc output_net {inst} {
     error "[$inst getName] drives no net"
 }
 
+# A register that the RTL sets at reset is stored inverted, since the kit's scan flops
+# only reset to 0. Synthesis names it $_DFF*_?N1* or $_DFF*_?P1*, and its cell has a
+# RESET_B pin.
+proc stored_inverted {inst} {
+    expr {[regexp {\$_DFFE?_[NP][NP]1} [$inst getName]] && [[$inst getMaster] findMTerm RESET_B] ne "NULL"}
+}
+
 # OBJECTS
 # The read data register of bit 20 and the registers that the STATUS term reads. Bit 20
 # already carries OVR_COUNT, RX_OFFSET, SAMPLE_INDEX, SEQ_START and TABLE_DATA_LO, and
@@ -39,13 +46,28 @@ set register [only_inst {u_regs.acknowledge_data[20]}]
 set data_pin [$register findITerm D]
 set read_net [$data_pin getNet]
 set held_net [output_net [only_inst u_sequencer.play_held]]
-set reset_net [output_net [only_inst u_stream.core_reset_active]]
+set reset_register [only_inst u_stream.core_reset_active]
+set reset_net [output_net $reset_register]
+set reset_inverted [stored_inverted $reset_register]
+set valid_net [output_net [only_inst u_regs.access_valid]]
 set address_nets {}
 for {set bit 0} {$bit < 15} {incr bit} {
     lappend address_nets [output_net [only_inst "u_regs.access_address\[$bit\]"]]
 }
+
+# Only core_reset_active may be stored inverted here, and the term below allows for it.
+foreach inst [list $register [only_inst u_sequencer.play_held] [only_inst u_regs.access_valid]] {
+    if {[stored_inverted $inst]} {
+        error "[$inst getName] is stored inverted, which the term does not allow for"
+    }
+}
+for {set bit 0} {$bit < 15} {incr bit} {
+    if {[stored_inverted [only_inst "u_regs.access_address\[$bit\]"]]} {
+        error "access_address\[$bit\] is stored inverted, which the term does not allow for"
+    }
+}
 puts "ECO register [$register getName] ([[$register getMaster] getName]), D from [$read_net getName]"
-puts "ECO play_held [$held_net getName], core_reset_active [$reset_net getName]"
+puts "ECO play_held [$held_net getName], core_reset_active [$reset_net getName] (inverted $reset_inverted), access_valid [$valid_net getName]"
 puts "ECO address [lmap net $address_nets { $net getName }]"
 
 set layout_before [layout_state]
@@ -77,9 +99,11 @@ puts "ECO fill and decap cells removed beside the register: $made_way"
 global_route -start_incremental
 
 # STATUS TERM
-# acknowledge_data[20] takes read_value[20] | (access_address == STATUS & play_held &
-# ~core_reset_active). The register loads only on an access, where refused equals
-# core_reset_active, and read_value[20] is 0 at the STATUS address.
+# acknowledge_data[20] takes its old input | (access_address == STATUS & play_held &
+# ~refused), where refused is access_valid & core_reset_active. The old input is 0 at the
+# STATUS address and whenever the access is refused, so the new input is the patched
+# RTL's in every state, not only when the register's clock gate opens. With
+# core_reset_active stored inverted, refused is ~Q & access_valid.
 proc new_cell {master name pins} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     foreach {pin net} $pins {
@@ -89,6 +113,7 @@ proc new_cell {master name pins} {
     $inst setPlacementStatus PLACED
     return $inst
 }
+# A Verilog netlist can't hold a cell and a net of one name, so cells take a suffix.
 proc new_net {name} {
     odb::dbNet_create $::block $name
 }
@@ -99,21 +124,27 @@ set zero_low [new_net eco_seq_held_zero_low]
 set zero_middle [new_net eco_seq_held_zero_middle]
 set zero_high [new_net eco_seq_held_zero_high]
 set zero_top [new_net eco_seq_held_zero_top]
+set refused [new_net eco_seq_held_refused]
 set status_address [new_net eco_seq_held_status_address]
 set held_read [new_net eco_seq_held_held_read]
 set data_net [new_net eco_seq_held_data]
 
 set cells {}
-lappend cells [new_cell sg13g2_nor4_1 eco_seq_held_zero_low [list A $a0 B $a2 C $a3 D $a4 Y $zero_low]]
-lappend cells [new_cell sg13g2_nor4_1 eco_seq_held_zero_middle [list A $a5 B $a6 C $a7 D $a8 Y $zero_middle]]
-lappend cells [new_cell sg13g2_nor4_1 eco_seq_held_zero_high [list A $a9 B $a10 C $a11 D $a12 Y $zero_high]]
-lappend cells [new_cell sg13g2_nor3_1 eco_seq_held_zero_top [list A $a13 B $a14 C $reset_net Y $zero_top]]
-lappend cells [new_cell sg13g2_and4_1 eco_seq_held_status_address \
+lappend cells [new_cell sg13g2_nor4_1 eco_seq_held_zero_low_nor [list A $a0 B $a2 C $a3 D $a4 Y $zero_low]]
+lappend cells [new_cell sg13g2_nor4_1 eco_seq_held_zero_middle_nor [list A $a5 B $a6 C $a7 D $a8 Y $zero_middle]]
+lappend cells [new_cell sg13g2_nor4_1 eco_seq_held_zero_high_nor [list A $a9 B $a10 C $a11 D $a12 Y $zero_high]]
+if {$reset_inverted} {
+    lappend cells [new_cell sg13g2_nor2b_1 eco_seq_held_refused_nor [list A $reset_net B_N $valid_net Y $refused]]
+} else {
+    lappend cells [new_cell sg13g2_and2_1 eco_seq_held_refused_and [list A $valid_net B $reset_net X $refused]]
+}
+lappend cells [new_cell sg13g2_nor3_1 eco_seq_held_zero_top_nor [list A $a13 B $a14 C $refused Y $zero_top]]
+lappend cells [new_cell sg13g2_and4_1 eco_seq_held_status_address_and \
     [list A $zero_low B $zero_middle C $zero_high D $zero_top X $status_address]]
-lappend cells [new_cell sg13g2_and2_1 eco_seq_held_held_read [list A $a1 B $held_net X $held_read]]
+lappend cells [new_cell sg13g2_and2_1 eco_seq_held_held_read_and [list A $a1 B $held_net X $held_read]]
 $data_pin disconnect
 $data_pin connect $data_net
-lappend cells [new_cell sg13g2_a21o_1 eco_seq_held_data \
+lappend cells [new_cell sg13g2_a21o_1 eco_seq_held_data_ao \
     [list A1 $status_address A2 $held_read B1 $read_net X $data_net]]
 puts "ECO cells added: [llength $cells] [lmap inst $cells { $inst getName }]"
 
