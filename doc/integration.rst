@@ -353,6 +353,24 @@ repairs func only. That session adds delay on the scan inputs, whose first regis
 up to 2.3 ns behind the pad's edge, and on the crossings, which shift times within one
 clock.
 
+Release 1.1 register change
+---------------------------
+
+Release 1.1 adds one status bit and changes nothing else at the pins or in the layout's
+structure. STATUS[20] SEQ_HELD reads 1 while a PLAY written after STOP waits for a commit
+that the stopped play issued, which can take up to 2^31 samples (about 21 s at 100 MSPS).
+SEQ_PLAYING reads 1 throughout, as in release 1.0, so host software that waits for play
+should test SEQ_HELD as well and either wait or write STOP. Release 1.0 reads 0 in that
+bit, so software written for 1.1 runs on 1.0 as if no PLAY were ever held. Timing and
+behaviour of every other register, the SPI port and the data path are those of release
+1.0 (Peregrine-TEG interface, sections "Registers", "Held PLAY" and "Requests that
+meet").
+
+The change is eight cells in front of one read data register, added by an ECO on release
+1.0's routed chip (``make seq-held``). Ports, pins, outline, clock tree, scan chains,
+placement and the partitions are those of release 1.0, and the frozen check of the ECO's
+sign-off holds them.
+
 Hand-off
 --------
 

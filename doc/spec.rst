@@ -1015,7 +1015,7 @@ combinationally, so no register, clock tree, scan chain, pad, partition or grid 
   so the new input equals the patched RTL's in every state.
 - The term takes eight cells: three 4-input NORs and a 3-input NOR for the address, a gate
   for refused, a 4-input AND, an AND of ``access_address[1]`` with ``play_held``, and an
-  AND-OR in front of the register's D pin. They are placed on free sites within 10 um of
+  AND-OR in front of the register's D pin. They are placed on free sites within 11 um of
   the register, where fill and decap cells make way.
 - ``core_reset_active`` is set at reset, and the kit's scan flops only reset to 0, so
   synthesis stores it inverted. The gate for refused follows the stored polarity.

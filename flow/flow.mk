@@ -2,8 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 ROOT := $(CURDIR)
 
 # ORFS
-# $(call orfs,LEVEL,TARGETS)
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# The allocator runs with its default settings, since a tuned threshold reordered the
+# chip's mirroring pass (see flow/teg_chip/mirror.tcl). $(call orfs,LEVEL,TARGETS)
+orfs = env -u GLIBC_TUNABLES $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk TEG_ROOT=$(ROOT) \
 	WORK_HOME=$(ROOT)/$($(1)_work) NUM_CORES=$(NUM_CORES) $($(1)_settings) $(2)
 

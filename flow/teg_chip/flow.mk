@@ -13,7 +13,8 @@ teg_chip_sdc = constraints/teg_chip.func.sdc constraints/teg_chip.shift.sdc
 
 teg_chip_synth_inputs = $(teg_chip_rtl) $(teg_chip_view_files) $(or $(CHIP_SDC),constraints/teg_chip.func.sdc)
 teg_chip_floorplan_inputs = $(addprefix flow/teg_chip/,tracks.tcl pad_ring.tcl floorplan.tcl macros.tcl rows.tcl pdn.tcl pad_straps.tcl)
-teg_chip_place_inputs = $(addprefix flow/teg_chip/,regions.tcl scan_stitch.tcl join_regions.tcl place_repair.tcl)
+teg_chip_place_inputs = $(addprefix flow/teg_chip/,regions.tcl scan_stitch.tcl join_regions.tcl place_repair.tcl mirror.tcl)
+teg_chip_orfs_place = do-place run RUN_SCRIPT=$(ROOT)/flow/teg_chip/mirror.tcl RUN_LOG_NAME_STEM=3_6_mirror
 teg_chip_cts_inputs = $(addprefix flow/teg_chip/,cts_setup.tcl cts_repair.tcl clock_report.tcl shift_hold.tcl) $(teg_chip_sdc) \
 	flow/teg_target/rebuffer_chains.tcl
 teg_chip_orfs_cts = do-cts run RUN_SCRIPT=$(ROOT)/flow/teg_chip/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
@@ -49,7 +50,7 @@ chip-floorplan: chip-synth $(teg_chip_work)/stamps/floorplan.done ## pad ring, k
 
 chip-place: chip-floorplan $(teg_chip_work)/stamps/place.done ## placement with timing repair at both corners
 	ln -sf results/ihp-sg13g2/teg_chip/base/3_place.odb $(teg_chip_work)/teg_chip.place.odb
-	grep -E '^(worst slack|tns)' $(call orfs_logs,teg_chip)/3_5_place_dp.log
+	grep -E '^(worst slack|tns)' $(call orfs_logs,teg_chip)/3_6_mirror.log
 
 chip-cts: chip-place $(teg_chip_work)/stamps/cts.done ## clock trees, setup and hold repair at both corners
 	ln -sf results/ihp-sg13g2/teg_chip/base/4_cts.odb $(teg_chip_work)/teg_chip.cts.odb

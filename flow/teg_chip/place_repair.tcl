@@ -52,9 +52,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -repair_tns 100
 
 # LEGALISATION
+# The second mirroring pass runs in a session of its own (mirror.tcl), see there.
 source $::env(TEG_CHIP_DIR)/join_regions.tcl
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
