@@ -34,3 +34,11 @@ max = 8
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# A trial round of the edit on release 1.0's routed chip (record 028) rerouted 104 nets:
+# the 27 whose pins changed and 77 untouched ones, mostly clock nets, that the detailed
+# router redrew at pin access. The bound leaves half as much again for a rebuilt release
+# database.
+[[goal]]
+figure = "nets_rerouted"
+max = 156
