@@ -48,3 +48,5 @@ record,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 028_all_release_build,2026-12-25,teg_chip,signoff,0.075,0.000,0.099,0,0,257200,"one make signoff from an empty folder at 2787177, every own check and bad case passes; release at 5a3b7a9: SIGNOFF PASS 31 checks; hand-off of record 028 checked; 272.9 mW"
 030_teg_chip_repeatability,2026-12-25,teg_chip,route,,,,0,0,,"the chip's 3_5 mirroring pass followed the process environment (3,867 or 3,868 cells); that branch routed to the other machine's 1,475,965 um and 86,647 vias; mirroring moved to a session of its own, after which the chip rebuilt to the other machine's figures (ECO-round setup +0.180, hold +0.093)"
 031_teg_chip_seq_held_eco,2026-12-25,teg_chip,signoff,0.075,0.000,0.099,0,0,257287,"SEQ_HELD edit on record 028's chip: 8 cells, 0 moved, 104 nets rerouted, 0 DRC; three cuts failed first (cell and net of one name, refused without access_valid, inverted core_reset_active); sign-off 31 passed, record row missing"
+032_all_release_1_1,2026-12-25,teg_chip,signoff,0.180,0.000,0.093,0,0,257148,"pinned chip rebuilt from placement on record 028's partition: the other machine's figures to the last digit; SIGNOFF PASS 30 checks (recorded); own checks and bad cases pass"
+032_all_release_1_1,2026-12-25,teg_chip_seq_held,signoff,0.180,0.000,0.093,0,0,257230,"SEQ_HELD ECO on the pinned chip: 8 cells added, 0 moved, 114 nets rerouted; SIGNOFF PASS 31 checks (recorded); own checks and bad cases pass; hand-off of release 1.1 checked"
