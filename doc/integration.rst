@@ -13,7 +13,11 @@ The figures below come from record 027, in which both levels were built from RTL
 empty build folder at commit d442e13. Record 028 built them again in one ``make signoff``
 at commit 2787177, whose flow differs in comments only, and gave the same layout and the
 same figures. The release runs and the hand-off are those of record 028. In both runs the
-chip holds the views and layout of the partition built in the same run.
+chip holds the views and layout of the partition built in the same run. Since then the
+chip's placement runs its second mirroring pass in a session of its own (record 030),
+which changes the chip's layout slightly. Record 032 built that chip on record 028's
+partition, with setup +0.180 ns and hold +0.093 ns at sign-off, and release 1.1's ECO on
+it. Where a figure below differs for that build, record 032 gives it.
 
 Partition abstract
 ------------------
@@ -447,6 +451,11 @@ What was not checked or failed
 Status
 ------
 
-This is release 1.0. Both levels are signed off on the layouts of record 028, built by one
-``make signoff`` from an empty folder, with SIGNOFF PASS from ``signoff run --release`` at
-both levels and every own check and its bad case passing. Nothing is open.
+Release 1.0 is signed off on the layouts of record 028, built by one ``make signoff`` from
+an empty folder, with SIGNOFF PASS from ``signoff run --release`` at both levels and every
+own check and its bad case passing.
+
+Release 1.1 (the SEQ_HELD bit) passes sign-off on the chip of record 032, built stage by
+stage, with every own check and its bad case passing there. Its one uninterrupted
+``make signoff`` from an empty folder, and the release runs and hand-off from that build,
+are still to come.

@@ -51,7 +51,10 @@ Sign-off of release 1.0's chip::
    SIGNOFF PASS teg_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The run wrote the chip's rows of ``runs/signoff.csv`` afresh, so the record check reads
-N/A. Static IR drop 0.52%, power 272.9 mW with each partition at 40.7 mW.
+N/A. Static IR drop 0.52%, power 272.9 mW with each partition at 40.7 mW. ``signoff run
+--release`` on the same databases then passed the record check against those rows::
+
+   SIGNOFF PASS teg_chip: 31 passed; not applicable: frozen, rebuilt, faults
 
 Release 1.1's ECO
 -----------------
