@@ -82,7 +82,10 @@ nets_rerouted  114                   104                   at most 156
 =============  ====================  ====================  =========================
 
 Mutants 27 of 30 and 20 of 20 (the three survivors of release 1.0), lines 100%, branches
-99.5%, static IR drop 0.52%. The run wrote the ECO's rows of ``runs/signoff.csv``.
+99.5%, static IR drop 0.52%. The run wrote the ECO's rows of ``runs/signoff.csv``, and
+``signoff run --release`` on the same databases then passed::
+
+   SIGNOFF PASS teg_chip_seq_held: 32 passed; not applicable: rebuilt, faults
 
 Own checks
 ----------

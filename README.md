@@ -9,24 +9,26 @@ launch, the clock-domain crossings, an SPI register port and a trajectory sequen
 
 ![Routed chip](runs/teg_chip_routed.png)
 
-This is **release 1.0**, and both levels are **signed off**. In record 028 one
-`make signoff` built both levels from RTL to GDS in an empty build folder at commit
-2787177, ran sign-off at both levels and every own check with its bad case, and passed
-every step. `signoff run --release` then gave SIGNOFF PASS at both levels (29 checks for
-`teg_target`, 31 for `teg_chip`) on those databases. The commits after 2787177 change
-documents and the Makefile's help, hand-off and release targets only, so the sources,
-constraints, flow and sign-off settings of the release are those of the build. The
-release commit is f868c7a, which adds record 028 and these documents.
+Release 1.0 (commit f868c7a, record 028) is **signed off** at both levels. This commit
+prepares **release 1.1**, which adds one status bit, STATUS[20] SEQ_HELD, as an ECO on
+release 1.0's routed chip (`make seq-held`, record 031), with a sign-off configuration of
+its own (`signoff/teg_chip_seq_held.toml`). Record 030 found that the chip's layout
+depended on the run's environment, at one mirroring pass after placement, and the flow now
+pins it. Release 1.0's chip as built from this commit is therefore the layout that another
+machine built from 7db385f, not record 028's. On that layout, built stage by stage in
+record 032, sign-off passes at both levels and on the ECO, and every own check passes on
+release 1.0 and on the ECO. The one uninterrupted `make signoff` from an empty folder that
+builds both releases has not run yet, so release 1.1 is not released.
 
 ## Targets and results
 
-Figures are from record 028 (runs/028_all_release_build.rst), the build in an empty
-folder at commit 2787177, unless the last column names another run. Record 028 gave the
-same layout and the same figures as record 027. Every run is listed in `runs/runs.csv`.
-The sign-off figures in `runs/signoff.csv` were written by `signoff run --record` on
-record 027's databases. That chip run ended in SIGNOFF FAIL only because the partition's
-sign-off folder still held an older run, and record 028's release runs passed their
-`record` check against the file.
+Partition figures are from record 028 (runs/028_all_release_build.rst), the build in an
+empty folder at commit 2787177. Chip figures are from record 032
+(runs/032_all_release_1_1.rst), the pinned chip built stage by stage on record 028's
+partition, the same layout that another machine built from 7db385f (record 030). Record
+028's chip, which this commit no longer builds, had setup +0.075 ns and hold +0.099 ns.
+Every run is listed in `runs/runs.csv`, and `runs/signoff.csv` holds the sign-off figures
+of record 028 (partition) and record 032 (chip and ECO).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -34,18 +36,21 @@ sign-off folder still held an older run, and record 028's release runs passed th
 | Pin-to-pin latency at N = 2 | at most 36 periods, the same after every reset | 27 periods, the same after every reset | bench `+test=workload`, `+test=resets` |
 | teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.104 ns, hold +0.101 ns | sign-off |
 | teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | sign-off |
-| teg_chip timing, both modes, every corner | slack not negative | met in both modes at the slow, typical and fast corners: setup +0.075 ns, hold +0.099 ns | sign-off |
-| teg_chip sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks | sign-off |
+| teg_chip timing, both modes, every corner | slack not negative | met in both modes at the slow, typical and fast corners: setup +0.180 ns, hold +0.093 ns | sign-off |
+| teg_chip sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks), and with `--release` (31 checks, the record check included) | sign-off |
+| Release 1.1 ECO (SEQ_HELD) timing | slack not negative | setup +0.180 ns, hold +0.093 ns; the chip's worst paths did not move | sign-off |
+| Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks), and with `--release` (32 checks, frozen and record included) | sign-off |
+| Release 1.1 ECO's own goals | 8 cells added, 0 moved, at most 156 nets rerouted | 8 added, 0 moved, 114 rerouted | sign-off's frozen check |
 | Die area | 13.6 to 14.05 mm², 1.4 times as tall as wide | 3,140 x 4,396 um, 13.80 mm² | sign-off goals |
-| Flat timing across both levels | slack not negative | met in both modes at both corners (setup +0.285 ns, hold +0.088 ns) | `make check-flat-timing` |
-| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | 3.016 ns and 0.625 ns (slow), 1.425 ns and 0.324 ns (fast) | `make check-clock-levels` |
+| Flat timing across both levels | slack not negative | met in both modes at both corners (setup +0.285 ns, hold +0.094 ns) | `make check-flat-timing` |
+| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | 3.005 ns and 0.639 ns (slow), 1.417 ns and 0.329 ns (fast) | `make check-clock-levels` |
 | Bank clock advance | about 0.5 ns | 0.574 to 0.577 ns (slow) | `make check-clock-levels` |
-| adc_dco insertion, skew, port registers | 3.5 ns, 0.5 ns, within 0.15 ns of mean | 2.361 ns, 0.257 ns; port registers span 0.110 ns (slow) and 0.052 ns (fast) | `make check-clock-levels` |
-| DAC window at the slow corner | setup and hold margins near equal | setup 1.238 ns, hold 1.548 ns (worst lane and edge) | `make check-lane-skew` |
+| adc_dco insertion, skew, port registers | 3.5 ns, 0.5 ns, within 0.15 ns of mean | 2.396 ns, 0.265 ns over its registers; port registers span 0.110 ns (slow) and 0.052 ns (fast) | `make check-clock-levels` |
+| DAC window at the slow corner | setup and hold margins near equal | setup 1.233 ns, hold 1.555 ns (worst lane and edge) | `make check-lane-skew` |
 | Per-lane skew, each lane, each data edge | at most 0.6 ns | worst 0.343 ns (dac_i, rising data, slow) | `make check-lane-skew`, `runs/lane_skew.rst` |
-| Static IR drop | 1% in the partition, 2% at the top | partition 0.03%; top 0.52% (VDD) and 0.46% (VSS) with each partition at 40.7 mW | sign-off |
+| Static IR drop | 1% in the partition, 2% at the top | partition 0.03%; top 0.52% at worst, with each partition at 40.7 mW | sign-off |
 | Partition cells | 17,000 (estimate) | 26,437 at FRAC_W = 8 with Booth multipliers, without ABC buffers (33,681 with them, sign-off's `synth_cells`) | synthesis (`cells.txt`) |
-| Top cells | 14,000 (estimate) | 7,147 without ABC buffers (7,577 with them) | synthesis (`cells.txt`) |
+| Top cells | 14,000 (estimate) | 7,147 without ABC buffers (7,577 with them); release 1.1's patched synthesis 7,125 (7,559), and its ECO adds 8 cells to the layout | synthesis (`cells.txt`) |
 | Utilization | 53% (52 to 54%) | 52.60% routed | `make check-utilization` |
 | Partition power at 100 MSPS | | 36.5 mW (typical corner) | sign-off |
 | Chip power at 100 MSPS | | 272.9 mW (typical corner), with each partition at 40.7 mW | sign-off |
@@ -57,14 +62,22 @@ value, is nearest the estimate.
 
 ## Status
 
-Closed: specification and interface, bit-true model, RTL of both levels at full size, the
-chip testbench (12 runs; mutants and coverage pass at both levels), constraints by mode,
-both levels from RTL to a routed, filled and sealed GDS by `make`, the ECO stages of both
-levels, sign-off of both levels, the chip's outline for 53% with its derived floorplan,
-the empty keep-out, the SPI window, the centred DAC window, the balanced `adc_dco` port
-registers, the hand-off (`make handoff`), the project's own checks (below), one
-uninterrupted `make signoff` from an empty folder (record 028) and the release runs at
-both levels. `signoff/pending` is empty, and no item is open.
+Closed for release 1.0: specification and interface, bit-true model, RTL of both levels at
+full size, the chip testbench (12 runs; mutants and coverage pass at both levels),
+constraints by mode, both levels from RTL to a routed, filled and sealed GDS by `make`, the
+ECO stages of both levels, sign-off of both levels, the chip's outline for 53% with its
+derived floorplan, the empty keep-out, the SPI window, the centred DAC window, the
+balanced `adc_dco` port registers, the hand-off (`make handoff`), the project's own checks
+(below), one uninterrupted `make signoff` from an empty folder (record 028) and the
+release runs at both levels.
+
+Done for release 1.1: the SEQ_HELD patch and its bench checks (which fail on release 1.0's
+RTL), the patched synthesis in its own folder, the edit on the routed chip, its sign-off
+configuration with a frozen table and its own goals, every own check on the edited chip,
+and the pin of the chip's mirroring pass. Open for release 1.1: the one uninterrupted
+`make signoff` from an empty folder that builds and signs off both releases, the release
+runs and the hand-off from that build, and the release record with the worst paths of
+each level. `signoff/pending` is empty.
 
 Weaknesses seen and left as they are:
 
@@ -92,34 +105,44 @@ Weaknesses seen and left as they are:
   limit: the top's own registers spread 0.625 ns against a 0.35 ns share and each
   partition's 0.335 ns against 0.3 ns (record 028, slow).
 - A held PLAY can wait for the rest of a long stopped segment (W is 32 bits), with
-  SEQ_PLAYING at 1 meanwhile.
-- The ECO's detailed routing redraws short pieces of some kept clock nets; their timing
-  is measured after it.
+  SEQ_PLAYING at 1 meanwhile. Release 1.1's SEQ_HELD shows the hold. Its bench checks
+  place STATUS reads only to within about 30 core cycles of the start of play, so a fall
+  of SEQ_HELD 16 to 24 cycles late, or 2 samples early, would pass (record 031).
+- The partition's placement makes the same in-session mirroring pass that moved the
+  chip's layout with the run's environment (record 030). It came out the same under seven
+  sizes of environment and on another machine, and is left as it is, since moving it
+  would change the signed-off partition.
+- The detailed routing of both chip ECOs redraws short pieces of untouched nets, mostly
+  clock nets, at pin access: the SEQ_HELD edit 77 of them (record 031). Timing is measured
+  after it, and the SEQ_HELD edit moved none of the chip's worst paths.
 - The partition's setup slack came out 0.055 ns better than in record 020 with the same
   inputs. The cause was not looked into.
 
 RTL freeze was declared at commit f32de9f. Since then one RTL change was made, for the
 review finding "PLAY after STOP with a commit pending" (commit f8e9da0, test in record 024).
-An RTL change needs a reason from a report, a review or a failing test, and is recorded in
-`runs/`.
+Release 1.1's change is a patch applied to a copy (`eco/seq_held/`), and the frozen RTL
+stays as it is. An RTL change needs a reason from a report, a review or a failing test,
+and is recorded in `runs/`.
 
 ## Own checks
 
-`make signoff` runs them after both sign-off runs, each with its bad case, which must fail.
-Results of record 028:
+`make signoff` runs them after both sign-off runs, each with its bad case, which must fail,
+and then again on the SEQ_HELD ECO (`CHIP_VARIANT=seq_held`), where the reset simulation
+reads the patched RTL. Results of record 032, on release 1.0's pinned chip and on its ECO,
+which gave the same figures except where noted:
 
 | Check | What it holds | Result |
 | --- | --- | --- |
 | `check-scan` | scan shift simulation of random patterns through every chain at both levels | pass |
 | `check-reset-x` | four-state reset simulation (Icarus): no control output unknown after reset | pass |
 | `check-flat-timing` | setup and hold of both levels flat, both modes, slow and fast | pass |
-| `check-clock-levels` | core_clk and adc_dco insertion and skew over all levels, bank advance | pass |
+| `check-clock-levels` | core_clk and adc_dco insertion and skew over all levels, bank advance | pass (the ECO's fast core_clk spread 0.331 ns against 0.329 ns) |
 | `check-lane-skew` | per-lane skew for each data edge at both corners | pass |
 | `check-netlist` | clock gate test enables on scan_en, partition density by region | pass (east block 59.9%) |
-| `check-floorplan` | placed design against the floorplan and scan targets, outline by ratio and inset | pass |
+| `check-floorplan` | placed design (the routed one for the ECO) against the floorplan and scan targets, outline by ratio and inset | pass |
 | `check-utilization` | utilization of the routed chip as the plan defines it, 52 to 54% | pass, 52.60% |
 | `check-keepout` | no shape of any layer inside the keep-out in the chip's GDS | pass |
-| `check-current-density` | DC current of every grid segment and via against the technology LEF | pass: chip 48.2% of the limit at worst (Metal1), partition 10.7% |
+| `check-current-density` | DC current of every grid segment and via against the technology LEF | pass: chip 47.5% of the limit at worst (Metal1), partition 10.7% |
 
 The SDC sets no clock-path slew limit, so no clock-slew check of our own is needed.
 Sign-off's own clock-pin slew check passes at both levels.
@@ -138,6 +161,7 @@ machine that built record 028.
 | KLayout, with its Python module, for the seal ring, fill, pictures and DRC | 0.30.8 | `PATH`, `PYTHON_EXE` |
 | IHP SG13G2 process kit | as installed | `PDK_ROOT` (the kit is `$PDK_ROOT/ihp-sg13g2`) |
 | Python 3 (standard library) for the model and the small scripts | 3.11 | `PATH` |
+| GNU patch, which applies release 1.1's patch to a copy of the sources | as installed (`.ci/run` installs it where missing) | `PATH` |
 
 `.ci/run` sets `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` to this machine's paths when they
 are unset. Outside it, set them before calling `make`.
@@ -157,8 +181,9 @@ threads of every flow step (4 by default). Main targets:
 | `make model` | the bit-true model's own check | 20 s |
 | `make target-gds`, `make target-eco`, `make target-views` | the partition to GDS, its ECO round with fill, its LEF and per-corner Liberty | 40 min at 8 threads |
 | `make chip-gds`, `make chip-eco` | the chip to GDS with seal ring and fill, and its ECO round on the routed database | 1 h at 8 threads |
-| `make signoff` | every level to GDS, both sign-off runs and every own check with its bad case | see below |
-| `make release` | `signoff run --release` at both levels, after `make signoff` | about 50 min |
+| `make seq-held` | release 1.1: the patched copy and its synthesis under `build/eco/seq_held/`, the SEQ_HELD edit on the chip's routed database, its GDS, timing and kept nets (flow variant `seq_held`) | 22 min at 4 threads |
+| `make signoff` | both releases: every level to GDS, the ECO, the three sign-off runs and every own check with its bad case on release 1.0 and on the ECO | see below |
+| `make release` | `signoff run --release` at both levels and on the ECO, after `make signoff` | about 1 h 30 min |
 | `make handoff HANDOFF_RUN='record NNN'` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the pinout and the per-lane skew table in `build/handoff/`, with `MANIFEST.txt`, then checked | 1 min |
 | `make help` | every target with a line on what it makes | |
 
@@ -180,8 +205,8 @@ FAIL lines while the step passes.
 
 ### Sign-off
 
-`make signoff` builds every level to GDS in this order, then runs sign-off at both levels
-and every own check with its bad case:
+`make signoff` builds release 1.0 to GDS in this order, runs sign-off at both levels and
+every own check with its bad case, and then does the same for release 1.1's ECO:
 
 | Step | Makes | Time at 8 threads (record 028) |
 | --- | --- | --- |
@@ -191,8 +216,12 @@ and every own check with its bad case:
 | `chip-eco` | the chip's ECO round, seal ring and fill | 21 min |
 | `signoff-target`, `signoff-chip` | `signoff run` at both levels | 17 min and 35 min |
 | own checks | each check below and its bad case | 11 min |
+| `seq-held` | release 1.1's ECO on the chip's routed database | 22 min at 4 threads (record 032) |
+| `signoff-seq-held` | `signoff run` on the ECO | about 40 min (record 032) |
+| `seq-held-check-*` | every own check and its bad case on the ECO | about 12 min (record 032) |
 
-The whole call took 2 h 42 min from an empty folder in record 028, and the folder then
+Release 1.0's part of the call took 2 h 42 min from an empty folder in record 028, and
+release 1.1's steps add about 1 h 15 min. Record 028's folder then
 held 9 GB with the release runs and the hand-off. No flow step needed more than 3 GB of
 memory. The sign-off runs need more, and with both chip runs side by side 28 GB of the
 machine's 47 GB stayed free.
@@ -202,18 +231,23 @@ what is current. `SIGNOFF_STEPS` picks some of the steps, for example
 `make signoff SIGNOFF_STEPS='signoff-chip check-keepout'`, and `SIGNOFF_DRY=1` lists each
 step's command without running it. Each step's verdict is in
 `build/signoff/steps/STEP.result` and its log beside it; the sign-off reports are in
-`build/signoff/teg_target/` and `build/signoff/teg_chip/`. The chip's `levels` check reads
+`build/signoff/teg_target/`, `build/signoff/teg_chip/` and
+`build/signoff/teg_chip_seq_held/`. The chip's `levels` check reads
 the partition's report there, so the partition's run must be current when the chip's
 starts.
 
-`make release` then runs `signoff run --release` at both levels into
+`make release` then runs `signoff run --release` at both levels and on the ECO into
 `build/release/NAME`. That verdict, with nothing open, is the one that signs the design
 off. `make handoff` reads the same databases and the lane table that
 `check-lane-skew` writes, so it comes after `make signoff`. It stops at once without
 `HANDOFF_RUN`, which names the run in `MANIFEST.txt`. It checks that the hand-off is
 whole, with SPEF at each corner, and that its views agree on macros and pins
 (`make handoff-check-bad` shows the check failing). `HANDOFF_CHIP_RESULTS` points the
-chip's side at another routed folder.
+chip's side at another routed folder. Release 1.1's hand-off takes the ECO's chip and lane
+table and keeps the partition of release 1.0:
+
+    make handoff HANDOFF=build/handoff_1_1 HANDOFF_CHIP_RESULTS=build/teg_chip/results/ihp-sg13g2/teg_chip/seq_held \
+        HANDOFF_LANE=build/timing_seq_held/lane HANDOFF_RUN='record NNN'
 
 ## Documents
 
