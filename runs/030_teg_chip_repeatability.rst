@@ -1,8 +1,8 @@
 The chip's mirroring pass followed the run's environment
 ========================================================
 
-A new user built commit 7db385f with one ``make signoff NUM_CORES=8`` on another machine
-of this kind (15 cores) in 4 h 55 min. Sign-off passed at both levels, and the partition
+One ``make signoff NUM_CORES=8`` of commit 7db385f from a fresh clone, on another machine
+of this kind (15 cores), took 4 h 55 min. Sign-off passed at both levels, and the partition
 came out identical to record 028 (setup +0.10402 ns, hold +0.10072 ns, 36.472 mW, cell area
 439,810 um²). The chip did not:
 
