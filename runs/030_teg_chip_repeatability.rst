@@ -87,3 +87,9 @@ another machine has already carried through sign-off. ``flow/teg_chip/mirror.tcl
 the pass after the placement stage, and the ORFS calls run with ``GLIBC_TUNABLES`` unset.
 Both change the chip from 3_5 on, so release 1.0's chip, as built from this commit, is
 the other machine's layout and no longer record 028's.
+
+Record 032 built the chip with the pin, in a folder of another name, and got the other
+machine's figures to the last digit: 1,475,965 um and 86,647 vias, sign-off setup +0.180 ns
+and hold +0.093 ns, 257,148 um² (257,150 rounded), core_clk spread 0.639 ns, DAC setup
+1.233 ns, flat hold +0.094 ns and 47.5% current density. Two builds of the pinned flow
+from an empty folder, on this machine, have not yet been compared.
