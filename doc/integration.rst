@@ -12,12 +12,13 @@ interface note (Peregrine-TEG interface), and the design behind it in the specif
 The figures below come from record 027, in which both levels were built from RTL in one
 empty build folder at commit d442e13. Record 028 built them again in one ``make signoff``
 at commit 2787177, whose flow differs in comments only, and gave the same layout and the
-same figures. The release runs and the hand-off are those of record 028. In both runs the
-chip holds the views and layout of the partition built in the same run. Since then the
-chip's placement runs its second mirroring pass in a session of its own (record 030),
-which changes the chip's layout slightly. Record 032 built that chip on record 028's
-partition, with setup +0.180 ns and hold +0.093 ns at sign-off, and release 1.1's ECO on
-it. Where a figure below differs for that build, record 032 gives it.
+same figures. In both runs the chip holds the views and layout of the partition built in
+the same run. Since then the chip's placement runs its second mirroring pass in a session
+of its own (record 030), which changes the chip's layout slightly. Record 033 built both
+levels and release 1.1's ECO again in one ``make signoff`` at commit f0f62ef: the
+partition came out as in record 028, and the chip, with setup +0.180 ns and hold +0.093 ns
+at sign-off, as in record 032. The release runs and both hand-offs are those of record
+033. Where a figure below differs for the pinned chip, records 032 and 033 give it.
 
 Partition abstract
 ------------------
@@ -451,11 +452,9 @@ What was not checked or failed
 Status
 ------
 
-Release 1.0 is signed off on the layouts of record 028, built by one ``make signoff`` from
-an empty folder, with SIGNOFF PASS from ``signoff run --release`` at both levels and every
-own check and its bad case passing.
-
-Release 1.1 (the SEQ_HELD bit) passes sign-off on the chip of record 032, built stage by
-stage, with every own check and its bad case passing there. Its one uninterrupted
-``make signoff`` from an empty folder, and the release runs and hand-off from that build,
-are still to come.
+Release 1.0 was signed off on the layouts of record 028. Release 1.1 (the SEQ_HELD bit) is
+signed off on the layouts of record 033, built by one ``make signoff`` from an empty
+folder: ``signoff run --release`` gave SIGNOFF PASS for the partition, for release 1.0's
+pinned chip and for the ECO, and every own check and its bad case passed on release 1.0
+and on the ECO. The hand-off of release 1.1 holds the ECO's chip and the partition of
+release 1.0.

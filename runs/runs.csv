@@ -50,3 +50,6 @@ record,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 031_teg_chip_seq_held_eco,2026-12-25,teg_chip,signoff,0.075,0.000,0.099,0,0,257287,"SEQ_HELD edit on record 028's chip: 8 cells, 0 moved, 104 nets rerouted, 0 DRC; three cuts failed first (cell and net of one name, refused without access_valid, inverted core_reset_active); sign-off 31 passed, record row missing"
 032_all_release_1_1,2026-12-25,teg_chip,signoff,0.180,0.000,0.093,0,0,257148,"pinned chip rebuilt from placement on record 028's partition: the other machine's figures to the last digit; SIGNOFF PASS 30 checks (recorded); own checks and bad cases pass"
 032_all_release_1_1,2026-12-25,teg_chip_seq_held,signoff,0.180,0.000,0.093,0,0,257230,"SEQ_HELD ECO on the pinned chip: 8 cells added, 0 moved, 114 nets rerouted; SIGNOFF PASS 31 checks (recorded); own checks and bad cases pass; hand-off of release 1.1 checked"
+033_all_release_1_1_clean,2026-12-25,teg_target,signoff,0.104,0.000,0.101,0,0,439810,"one make signoff from an empty folder at f0f62ef: the partition as in record 028 (same DEF, netlist and views); SIGNOFF PASS 29 checks, --release 29"
+033_all_release_1_1_clean,2026-12-25,teg_chip,signoff,0.180,0.000,0.093,0,0,257148,"same call: the pinned chip byte for byte as in record 032; SIGNOFF PASS 31 checks, --release 31; own checks and bad cases pass; hand-off of record 033 checked"
+033_all_release_1_1_clean,2026-12-25,teg_chip_seq_held,signoff,0.180,0.000,0.093,0,0,257230,"same call, 49 steps in 3 h 11 min: SEQ_HELD ECO as in record 032 (8 added, 0 moved, 114 rerouted); SIGNOFF PASS 32 checks, --release 32; own checks and bad cases pass; release 1.1 hand-off and its bad case checked"

@@ -9,37 +9,45 @@ launch, the clock-domain crossings, an SPI register port and a trajectory sequen
 
 ![Routed chip](runs/teg_chip_routed.png)
 
-Release 1.0 (commit f868c7a, record 028) is **signed off** at both levels. This commit
-prepares **release 1.1**, which adds one status bit, STATUS[20] SEQ_HELD, as an ECO on
-release 1.0's routed chip (`make seq-held`, record 031), with a sign-off configuration of
-its own (`signoff/teg_chip_seq_held.toml`). Record 030 found that the chip's layout
-depended on the run's environment, at one mirroring pass after placement, and the flow now
-pins it. Release 1.0's chip as built from this commit is therefore the layout that another
-machine built from 7db385f, not record 028's. On that layout, built stage by stage in
-record 032, sign-off passes at both levels and on the ECO, and every own check passes on
-release 1.0 and on the ECO. The one uninterrupted `make signoff` from an empty folder that
-builds both releases has not run yet, so release 1.1 is not released.
+Release 1.1 is this commit: release 1.0 plus one status bit, STATUS[20] SEQ_HELD, made as
+an ECO on release 1.0's routed chip (`make seq-held`) with a sign-off configuration of its
+own (`signoff/teg_chip_seq_held.toml`). Record 033 built both releases from commit
+f0f62ef, whose sources, flow and sign-off configuration this commit keeps, in one `make
+signoff` from an empty folder (3 h 11 min at 8 threads). `signoff run --release` gave
+**SIGNOFF PASS** for the partition, for release 1.0's chip and for the ECO, and every own
+check passed with its bad case on release 1.0 and on the ECO.
+
+Release 1.0 was signed off in record 028 (commit f868c7a). Record 030 then found that the
+chip's layout depended on the run's environment, at one mirroring pass after placement,
+and the flow now pins it. Release 1.0 as this commit builds it is therefore the pinned
+chip of records 032 and 033, which is the layout that another machine built from 7db385f,
+and not record 028's chip: setup +0.180 ns against +0.075 ns, hold +0.093 ns against
++0.099 ns. The partition is the same in all these runs. Release 1.1 changes only the
+chip, by the ECO's 8 cells and the nets it rerouted.
+
+`make target-gds target-eco target-views chip-gds chip-eco` builds release 1.0, `make
+seq-held` then makes release 1.1 on it, and `make signoff` builds and signs off both.
 
 ## Targets and results
 
-Partition figures are from record 028 (runs/028_all_release_build.rst), the build in an
-empty folder at commit 2787177. Chip figures are from record 032
-(runs/032_all_release_1_1.rst), the pinned chip built stage by stage on record 028's
-partition, the same layout that another machine built from 7db385f (record 030). Record
-028's chip, which this commit no longer builds, had setup +0.075 ns and hold +0.099 ns.
-Every run is listed in `runs/runs.csv`, and `runs/signoff.csv` holds the sign-off figures
-of record 028 (partition) and record 032 (chip and ECO).
+The figures are from record 033 (runs/033_all_release_1_1_clean.rst), the one `make
+signoff` from an empty folder at f0f62ef. Its written layouts (DEF) and netlists are
+byte for byte those of record 032, and its partition is that of record 028. Record 028's chip, which this commit no
+longer builds, had setup +0.075 ns and hold +0.099 ns. Every run is listed in
+`runs/runs.csv`, and `runs/signoff.csv` holds the sign-off figures that the record check
+compares with (the partition's written in record 028, the chip's and the ECO's in record
+032; record 033 matched them all).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained throughput | 100 MSPS | 100 MSPS (`FIGURE msps`) | bench `+test=workload`, sign-off of both levels |
 | Pin-to-pin latency at N = 2 | at most 36 periods, the same after every reset | 27 periods, the same after every reset | bench `+test=workload`, `+test=resets` |
 | teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.104 ns, hold +0.101 ns | sign-off |
-| teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | sign-off |
+| teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, with the kit's extra DRC rules), and with `--release` (29 checks) | sign-off |
 | teg_chip timing, both modes, every corner | slack not negative | met in both modes at the slow, typical and fast corners: setup +0.180 ns, hold +0.093 ns | sign-off |
-| teg_chip sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks), and with `--release` (31 checks, the record check included) | sign-off |
+| teg_chip sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks, the record check included), and with `--release` (31 checks) | sign-off |
 | Release 1.1 ECO (SEQ_HELD) timing | slack not negative | setup +0.180 ns, hold +0.093 ns; the chip's worst paths did not move | sign-off |
-| Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks), and with `--release` (32 checks, frozen and record included) | sign-off |
+| Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF PASS (32 checks, frozen and record included), and with `--release` (32 checks) | sign-off |
 | Release 1.1 ECO's own goals | 8 cells added, 0 moved, at most 156 nets rerouted | 8 added, 0 moved, 114 rerouted | sign-off's frozen check |
 | Die area | 13.6 to 14.05 mm², 1.4 times as tall as wide | 3,140 x 4,396 um, 13.80 mm² | sign-off goals |
 | Flat timing across both levels | slack not negative | met in both modes at both corners (setup +0.285 ns, hold +0.094 ns) | `make check-flat-timing` |
@@ -68,16 +76,16 @@ constraints by mode, both levels from RTL to a routed, filled and sealed GDS by 
 ECO stages of both levels, sign-off of both levels, the chip's outline for 53% with its
 derived floorplan, the empty keep-out, the SPI window, the centred DAC window, the
 balanced `adc_dco` port registers, the hand-off (`make handoff`), the project's own checks
-(below), one uninterrupted `make signoff` from an empty folder (record 028) and the
-release runs at both levels.
+(below), one uninterrupted `make signoff` from an empty folder (record 028, and again with
+the pinned chip in record 033) and the release runs at both levels.
 
-Done for release 1.1: the SEQ_HELD patch and its bench checks (which fail on release 1.0's
-RTL), the patched synthesis in its own folder, the edit on the routed chip, its sign-off
-configuration with a frozen table and its own goals, every own check on the edited chip,
-and the pin of the chip's mirroring pass. Open for release 1.1: the one uninterrupted
-`make signoff` from an empty folder that builds and signs off both releases, the release
-runs and the hand-off from that build, and the release record with the worst paths of
-each level. `signoff/pending` is empty.
+Closed for release 1.1: the SEQ_HELD patch and its bench checks (which fail on release
+1.0's RTL), the patched synthesis in its own folder, the edit on the routed chip, its
+sign-off configuration with a frozen table and its own goals, every own check on the
+edited chip, the pin of the chip's mirroring pass with two builds that agree (records 032
+and 033 here, and the other machine's build of 7db385f), the one uninterrupted `make
+signoff` that builds and signs off both releases, the release runs and both hand-offs
+(record 033). Nothing is open. `signoff/pending` is empty.
 
 Weaknesses seen and left as they are:
 
@@ -128,8 +136,8 @@ and is recorded in `runs/`.
 
 `make signoff` runs them after both sign-off runs, each with its bad case, which must fail,
 and then again on the SEQ_HELD ECO (`CHIP_VARIANT=seq_held`), where the reset simulation
-reads the patched RTL. Results of record 032, on release 1.0's pinned chip and on its ECO,
-which gave the same figures except where noted:
+reads the patched RTL. Results of record 033, on release 1.0's pinned chip and on its ECO,
+which gave the same figures except where noted (and the same as record 032):
 
 | Check | What it holds | Result |
 | --- | --- | --- |
@@ -208,23 +216,23 @@ FAIL lines while the step passes.
 `make signoff` builds release 1.0 to GDS in this order, runs sign-off at both levels and
 every own check with its bad case, and then does the same for release 1.1's ECO:
 
-| Step | Makes | Time at 8 threads (record 028) |
+| Step | Makes | Time at 8 threads (record 033) |
 | --- | --- | --- |
-| `target-gds` | the partition from RTL to a routed GDS | 28 min |
-| `target-eco`, `target-views` | its ECO round with fill, then its LEF and per-corner Liberty | 10 min |
-| `chip-gds` | the chip from RTL to a sealed, filled GDS on those views | 39 min |
-| `chip-eco` | the chip's ECO round, seal ring and fill | 21 min |
-| `signoff-target`, `signoff-chip` | `signoff run` at both levels | 17 min and 35 min |
-| own checks | each check below and its bad case | 11 min |
-| `seq-held` | release 1.1's ECO on the chip's routed database | 22 min at 4 threads (record 032) |
-| `signoff-seq-held` | `signoff run` on the ECO | about 40 min (record 032) |
-| `seq-held-check-*` | every own check and its bad case on the ECO | about 12 min (record 032) |
+| `target-gds` | the partition from RTL to a routed GDS | 25 min |
+| `target-eco`, `target-views` | its ECO round with fill, then its LEF and per-corner Liberty | 9 min |
+| `chip-gds` | the chip from RTL to a sealed, filled GDS on those views | 33 min |
+| `chip-eco` | the chip's ECO round, seal ring and fill | 18 min |
+| `signoff-target`, `signoff-chip` | `signoff run` at both levels | 13 min and 30 min |
+| own checks | each check below and its bad case | 10 min |
+| `seq-held` | release 1.1's ECO on the chip's routed database | 12 min |
+| `signoff-seq-held` | `signoff run` on the ECO | 31 min |
+| `seq-held-check-*` | every own check and its bad case on the ECO | 10 min |
 
-Release 1.0's part of the call took 2 h 42 min from an empty folder in record 028, and
-release 1.1's steps add about 1 h 15 min. Record 028's folder then
-held 9 GB with the release runs and the hand-off. No flow step needed more than 3 GB of
-memory. The sign-off runs need more, and with both chip runs side by side 28 GB of the
-machine's 47 GB stayed free.
+In record 033 the whole call took 3 h 11 min from an empty folder, release 1.0's part
+2 h 18 min of it, with the three release runs and both hand-offs beside its later steps. The folder
+then held 15 GB. No flow step needed more than 3 GB of memory. The sign-off runs need
+more, and with both chip runs side by side 28 GB of the machine's 47 GB stayed free
+(record 028).
 
 A stage runs again only when the content of its inputs changes, so a second call skips
 what is current. `SIGNOFF_STEPS` picks some of the steps, for example
