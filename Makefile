@@ -9,7 +9,7 @@ all: model bench
 help:
 	@grep -hE '^[a-z][a-z0-9_-]*:.*##' $(MAKEFILE_LIST) | sed 's/:.*##/ :/' | sort
 
-include $(wildcard model/model.mk tb/tb.mk flow/flow.mk flow/teg_target/flow.mk flow/teg_chip/flow.mk flow/teg_chip/eco.mk eco/seq_held/eco.mk \
+include $(wildcard model/model.mk tb/tb.mk flow/flow.mk flow/teg_target/flow.mk flow/teg_chip/flow.mk flow/teg_chip/eco.mk \
 	scripts/checks.mk scripts/timing.mk scripts/power.mk scripts/handoff.mk scripts/signoff.mk)
 
 clean:

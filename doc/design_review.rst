@@ -331,7 +331,7 @@ described and its run is not yet named.
        chain changes, and the clock tree is on the frozen check's keep list.
      - The frozen check (clock tree, placement) and equivalence against the patched
        synthesis in the ECO's sign-off, and the scan shift check on the edited chip.
-     - ``signoff/teg_chip_seq_held.toml``, run records 031, 032 and 033
+     - ``signoff/teg_chip_seq_held.toml`` at commit d08cc10, run records 031, 032 and 033
    * - 34
      - serious
      - The plan built the ECO from a cell-by-cell difference between the released netlist
@@ -342,7 +342,7 @@ described and its run is not yet named.
        register and its inputs by name, and equivalence against the patched synthesis
        proves it.
      - Equivalence and the RTL comparison in the ECO's sign-off.
-     - ``make seq-held``, run records 031, 032 and 033
+     - ``make seq-held`` at commit d08cc10, run records 031, 032 and 033
    * - 35
      - serious
      - A bound on rerouted nets taken from the netlist difference fails a correct ECO,
@@ -351,7 +351,7 @@ described and its run is not yet named.
      - The bound is set from a trial round of the same edit on the released database.
        Cells moved stays at 0.
      - The ECO's goals on the frozen check's figures.
-     - ``signoff/teg_chip_seq_held.toml``, run records 031, 032 and 033
+     - ``signoff/teg_chip_seq_held.toml`` at commit d08cc10, run records 031, 032 and 033
    * - 36
      - serious
      - The plan listed the filler and decap cells that make way as exceptions of the
@@ -359,4 +359,4 @@ described and its run is not yet named.
        patterns match nothing, and the check fails on exceptions that match nothing.
      - No exception. The placement item already leaves fill and decap cells out.
      - The frozen check's placement item on the edited chip.
-     - ``signoff/teg_chip_seq_held.toml``, run records 031, 032 and 033
+     - ``signoff/teg_chip_seq_held.toml`` at commit d08cc10, run records 031, 032 and 033

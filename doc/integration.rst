@@ -372,7 +372,7 @@ behaviour of every other register, the SPI port and the data path are those of r
 meet").
 
 The change is eight cells in front of one read data register, added by an ECO on release
-1.0's routed chip (``make seq-held``). Ports, pins, outline, clock tree, scan chains,
+1.0's routed chip (``make seq-held`` at commit d08cc10). Ports, pins, outline, clock tree, scan chains,
 placement and the partitions are those of release 1.0, and the frozen check of the ECO's
 sign-off holds them.
 

@@ -252,6 +252,110 @@ Because the delay moves by less than one sample per step, the next integer delay
 N or N + 1. The three candidates are computed beside the 53-bit fraction add, and the add's
 carry selects one. The fraction add is the longest part of the path.
 
+Bank reads
+~~~~~~~~~~
+
+From release 2.0 a bank is read only where the window needs it. Each bank port has one
+enable: port A writes while ``A_MEN`` is high and port B reads while ``B_MEN`` is high, with
+``A_WEN`` and ``B_REN`` tied to 1 and ``A_REN`` and ``B_WEN`` tied to 0. The kit's model
+accesses a port only while its memory enable is high, so this is the same function as
+release 1.x, where each pair of enables was driven by one net.
+
+Let s be the window start of the previous valid sample and s' that of this one. Their
+difference, the window step, is s' - s = 1 - (N' - N), where N and N' are the clamped
+integer delays that the address stage uses. Outside the cases below, N moves by at most
+one from one valid sample to the next, so the step is 0, 1 or 2:
+
+==========  =========  ======================================================
+Step        N'         Banks that the window enters
+==========  =========  ======================================================
+0           N + 1      none
+1           N          s mod 4, with sample s + 4
+2           N - 1      s mod 4 and (s + 1) mod 4, with samples s + 4 and s + 5
+==========  =========  ======================================================
+
+A bank that the window does not enter keeps its word in the read register, and that word is
+still the sample that the window needs. A sample in the window is at most 2047 behind the
+write pointer, and its register copy was taken when it entered the window.
+
+N moves by at most one outside a commit for these reasons:
+
+- v has its LSB at 2^-69 sample and is 64 bits wide, so v >>> 16 lies between -2^-6 and
+  2^-6 sample for every v, whatever the acceleration has made of it. The fraction add
+  therefore moves the whole part of d by -1, 0 or +1.
+- The clamp to 2 to 2045 is monotone and never widens a difference, so the clamped N moves
+  by at most what the whole part moves.
+- Saturation sets d to 0 or 2^64 - 1 only from a whole part of 0 or 2047, which clamp to the
+  same N as the saturated value. In the hold d does not change.
+- A commit of fields other than the delay changes no d.
+
+Only a commit that loads d, a flush and a reset move the window by more. The first valid
+sample after a reset or a flush, and the sample at which a committed delay takes effect,
+read and capture all four banks.
+
+The trajectory forms the next sample's step beside the fraction add, one candidate for each
+choice of the carry, each from the clamped N of that candidate:
+
+=================================  ======================================================
+Carry selects                      Next step
+=================================  ======================================================
+whole part + 1                     0 when 2 <= whole part <= 2044, else 1
+whole part                         1
+whole part - 1                     2 when 3 <= whole part <= 2045, else 1
+saturation, or hold already set   1
+=================================  ======================================================
+
+The carry selects one of the three, so the capture decision is one multiplexer behind the
+carry. It is never taken from the carry alone. Below 2 and above 2045 the carry moves the
+requested whole part while the clamped N stays, and in the saturated hold the carry says
+nothing about N at all. The step is registered with the delay.
+
+The bank read enables must not wait for the step, because ``B_MEN`` needs up to 0.97 ns of
+setup at the slow corner. They come from registered state only and form a superset of the
+banks that the window enters. For a valid sample, bank j is read when any of these holds:
+
+- the sample is the first valid sample after a reset or a flush, or takes a committed delay
+  (all four banks),
+- j = s mod 4,
+- j = (s + 1) mod 4 and the add that formed this sample's delay could borrow. A borrow
+  needs a negative rate and a fraction below its magnitude, which is below 2^-6, so the
+  trajectory registers the rate's sign bit set and the fraction's top six bits (d[52:47])
+  all zero with the delay.
+
+No bank is read between valid samples. The addresses still come from the single-cycle path,
+unchanged, and a bank that is read but not entered returns a word that is not captured. The
+workload reads about 1.02 banks for each valid sample, against four in release 1.x.
+
+Each read register is loaded from its bank only in the cycle after a read in which the
+window entered that bank. That decision is registered beside the rotation in the access
+cycle and drives the enable of the bank's own clock gate (``teg_clock_gate``, test enable
+``scan_en``). Taps before sample 0 of a stream still read as zero through the fill mask.
+
+Register clocks
+~~~~~~~~~~~~~~~
+
+From release 2.0 the data registers of the sample pipeline load only when the stage before
+holds a valid sample. Stage n (stage 0 being the input registers) is clocked through a clock
+gate whose enable is the valid bit of stage n - 1:
+
+====================================================  =======  ============================
+Registers                                             Stage    Gate enable
+====================================================  =======  ============================
+Fraction, phase, gain and enable side registers       1 to 9   valid bit of the stage before
+Read registers, one gate for each bank                2        window entered the bank
+Farrow coefficients, centre tap and fraction copies   3 to 6   valid bit of the stage before
+Farrow result                                         7        stage 6 valid
+NCO phasor                                            7        stage 6 valid
+Mixer products                                        8        stage 7 valid
+Mixer rounding                                        9        stage 8 valid
+====================================================  =======  ============================
+
+The I and Q Farrows, the NCO and the mixer each hold their own gates, so every gate sits
+with its group. The valid pipeline, the ``hazard`` pipeline, the trajectory's control, the
+rotation selects and the output registers stay as in release 1.x. The output registers
+already load only with a valid sample, so ``out_i`` and ``out_q`` still hold their sample
+until the next ``out_valid``. Every new gate has ``scan_en`` as its test enable.
+
 Bank clocks
 ~~~~~~~~~~~
 
@@ -702,8 +806,8 @@ flush clears the partitions' pending commit.
 From release 1.1 the host can see the hold. STATUS[20] SEQ_HELD is ``play_held`` itself,
 read like SEQ_PLAYING through the register read mux, so it is 1 from the cycle after a held
 PLAY write through the cycle in which play starts (Peregrine-TEG interface, section
-"Registers"). Release 1.0 reads 0 there. The bit is added to the released layout as a
-combinational change in front of the existing read data register, see "Release 1.1" below.
+"Registers"). Release 1.0 reads 0 there. Release 1.1 added the bit to release 1.0's routed
+chip as an ECO, and from release 2.0 it is part of the RTL (section "Releases").
 
 Pad ring and pinout
 -------------------
@@ -999,33 +1103,22 @@ Our own scripts measure what the sign-off command does not. These are the per-la
 both corners, clock insertion and skew across the levels, flat timing, utilisation, DC
 current density, the scan shift simulation and a four-state reset simulation.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is release 1.0 with one functional change, STATUS[20] SEQ_HELD, made as an ECO
-on the released routed chip rather than as a rebuild. Only the top's logic changes, and only
-combinationally, so no register, clock tree, scan chain, pad, partition or grid changes.
+==========  ===============================================================================
+Release     Change
+==========  ===============================================================================
+1.0         the design as specified here, without SEQ_HELD and without the bank read and
+            register clock savings
+1.1         STATUS[20] SEQ_HELD, made as a combinational ECO on release 1.0's routed chip
+            (commit d08cc10). No register, clock tree, scan chain, pad, partition or grid
+            changed
+2.0         SEQ_HELD in the RTL, and the partition's power change of sections "Bank reads"
+            and "Register clocks". Both levels are rebuilt from the RTL, and the function at
+            the pins is that of release 1.1, cycle for cycle
+==========  ===============================================================================
 
-- Bit 20 of the read mux already carries OVR_COUNT, RX_OFFSET, SAMPLE_INDEX, SEQ_START and
-  TABLE_DATA_LO, so ``u_regs.acknowledge_data[20]`` and bit 20 of the SPI read shift
-  register exist in release 1.0. STATUS reads 0 there.
-- The new input of ``acknowledge_data[20]`` is its old input OR (``access_address`` is
-  STATUS AND ``play_held`` AND NOT refused), where refused is ``access_valid`` AND
-  ``core_reset_active``. The old input is 0 at the STATUS address and for a refused access,
-  so the new input equals the patched RTL's in every state.
-- The term takes eight cells: three 4-input NORs and a 3-input NOR for the address, a gate
-  for refused, a 4-input AND, an AND of ``access_address[1]`` with ``play_held``, and an
-  AND-OR in front of the register's D pin. They are placed on free sites within 11 um of
-  the register, where fill and decap cells make way.
-- ``core_reset_active`` is set at reset, and the kit's scan flops only reset to 0, so
-  synthesis stores it inverted. The gate for refused follows the stored polarity.
-
-The RTL and testbench changes are a patch (``eco/seq_held/seq_held.patch``). Make applies
-it to a copy of the sources under ``build/eco/seq_held/src`` and synthesises the copy with
-the released settings into a folder of its own, since release 1.0's equivalence check reads
-the released synthesis. The equivalence check of the ECO's sign-off compares the edited
-chip with that synthesis, and its RTL check with the patched RTL. Its frozen check keeps
-the ports, pins, pin order, outline, clock tree and placement of release 1.0.
-
-The new term costs the read path to ``acknowledge_data[20]`` one gate (0.17 ns at the slow
-corner). That path has over 2 ns of slack, and the chip's worst paths lie elsewhere.
+Release 1.1's ECO added eight cells in front of ``u_regs.acknowledge_data[20]``: the new
+input of that register was its old input OR (``access_address`` is STATUS AND
+``play_held`` AND NOT refused). Release 2.0 synthesises the same term from the RTL.

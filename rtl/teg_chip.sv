@@ -425,6 +425,7 @@ module teg_chip (
   logic        table_write_refused;
   logic        seq_playing;
   logic        seq_armed;
+  logic        seq_held;
   logic        seq_table;
   logic [7:0]  seq_position;
   logic [31:0] sample_index;
@@ -467,6 +468,7 @@ module teg_chip (
     .table_write_refused  (table_write_refused),
     .seq_playing          (seq_playing),
     .seq_armed            (seq_armed),
+    .seq_held             (seq_held),
     .seq_table            (seq_table),
     .seq_position         (seq_position),
     .sample_index         (sample_index),
@@ -499,6 +501,7 @@ module teg_chip (
     .table_write_refused(table_write_refused),
     .playing            (seq_playing),
     .armed              (seq_armed),
+    .play_held          (seq_held),
     .current_table      (seq_table),
     .position           (seq_position),
     .sample_index       (sample_index),

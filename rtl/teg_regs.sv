@@ -45,6 +45,7 @@ module teg_regs (
   input  logic        table_write_refused,
   input  logic        seq_playing,
   input  logic        seq_armed,
+  input  logic        seq_held,
   input  logic        seq_table,
   input  logic [7:0]  seq_position,
   input  logic [31:0] sample_index,
@@ -306,7 +307,7 @@ module teg_regs (
     end
   end
 
-  assign status = {12'd0, seq_armed, seq_table, seq_playing, stream_running, sticky};
+  assign status = {11'd0, seq_held, seq_armed, seq_table, seq_playing, stream_running, sticky};
 
   // OVERRANGE COUNTERS
   // A write clears both counters. An overrange sample in the same cycle is

@@ -27,6 +27,7 @@ module teg_sequencer #(
   // STATE
   output logic        playing,
   output logic        armed,
+  output logic        play_held,           // a PLAY waits for an outstanding commit
   output logic        current_table,
   output logic [7:0]  position,
   output logic [31:0] sample_index,
@@ -182,7 +183,6 @@ module teg_sequencer #(
   logic       commit_outstanding;
   logic       commit_waiting;
   logic       play_accept;
-  logic       play_held;
   logic       play_start;
   logic       start_table;
   logic       read_issue;

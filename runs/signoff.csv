@@ -14,21 +14,6 @@ teg_chip,setup_slack_ns,0.180112
 teg_chip,synth_cells,7645
 teg_chip,timed_endpoints,10845
 teg_chip,wire_length_um,1.47641e+06
-teg_chip_seq_held,bench_latency_samples,27
-teg_chip_seq_held,bench_msps,100
-teg_chip_seq_held,cell_area_um2,257235
-teg_chip_seq_held,core_area_um2,9.0087e+06
-teg_chip_seq_held,die_area_um2,1.38034e+07
-teg_chip_seq_held,excepted_endpoints,754
-teg_chip_seq_held,exceptions,49
-teg_chip_seq_held,hold_slack_ns,0.093019
-teg_chip_seq_held,max_delays_ns,8.5
-teg_chip_seq_held,period_ns,8.5
-teg_chip_seq_held,power_mw,272.911
-teg_chip_seq_held,setup_slack_ns,0.180118
-teg_chip_seq_held,synth_cells,7627
-teg_chip_seq_held,timed_endpoints,10845
-teg_chip_seq_held,wire_length_um,1.48145e+06
 teg_target,bench_latency_samples,27
 teg_target,bench_msps,100
 teg_target,cell_area_um2,439814

@@ -29,13 +29,6 @@ function_checks() {
         --out $out/target_function -j 4
     step chip_function signoff run signoff/teg_chip.toml --only lock,design,bench,mutants,coverage \
         --out $out/chip_function -j 4
-    step seq_held_function seq_held_function
-}
-
-# The release 1.1 patch still applies, and its bench passes on the patched copy.
-seq_held_function() {
-    make --no-print-directory seq-held-sources \
-        && signoff run signoff/teg_chip_seq_held.toml --only lock,design,bench --out $out/seq_held_function -j 4
 }
 
 # FLOW

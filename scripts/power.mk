@@ -6,7 +6,7 @@ power_lef := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # DC CURRENT DENSITY
 # Each level's sign-off run leaves the solver's current in every grid segment and via
 # in ir/NET.current.csv, and the database it solved in layout/final.odb. A chip variant
-# other than eco has a sign-off run of its own (teg_chip_seq_held for seq_held).
+# other than eco has a sign-off run of its own, teg_chip_VARIANT.
 CURRENT_TARGET_RUN ?= $(BUILD)/signoff/teg_target
 CURRENT_CHIP_RUN ?= $(BUILD)/signoff/teg_chip$(variant_suffix)
 current_build := $(POWER_BUILD)/current

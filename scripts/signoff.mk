@@ -8,13 +8,7 @@ signoff_flow := target-gds target-eco target-views chip-gds chip-eco
 signoff_runs := signoff-target signoff-chip
 signoff_checks := check-scan check-reset-x check-lane-skew check-clock-levels check-flat-timing check-netlist \
 	check-floorplan check-current-density check-utilization check-keepout
-signoff_release_1_0 := $(signoff_flow) $(signoff_runs) $(foreach check,$(signoff_checks),$(check) $(check)-bad)
-
-# Release 1.1 follows: the SEQ_HELD edit on release 1.0's routed chip, its sign-off and
-# every own check again on the edited chip, each step named after its 1.0 twin.
-seq_held_checks := $(addprefix seq-held-,$(foreach check,$(signoff_checks),$(check) $(check)-bad))
-signoff_release_1_1 := seq-held signoff-seq-held $(seq_held_checks)
-signoff_steps := $(signoff_release_1_0) $(signoff_release_1_1)
+signoff_steps := $(signoff_flow) $(signoff_runs) $(foreach check,$(signoff_checks),$(check) $(check)-bad)
 
 # SIGNOFF_STEPS picks some of them, in their own order, and SIGNOFF_DRY=1 lists
 # each step's command without running it.
@@ -23,9 +17,6 @@ SIGNOFF_DRY ?=
 
 signoff_command_signoff-target := signoff run signoff/teg_target.toml --out $(SIGNOFF_BUILD)/teg_target
 signoff_command_signoff-chip := signoff run signoff/teg_chip.toml --out $(SIGNOFF_BUILD)/teg_chip
-signoff_command_signoff-seq-held := signoff run signoff/teg_chip_seq_held.toml --out $(SIGNOFF_BUILD)/teg_chip_seq_held
-$(foreach check,$(seq_held_checks),$(eval signoff_command_$(check) := make --no-print-directory $(check:seq-held-%=%) \
-	CHIP_VARIANT=seq_held CHECKS_DESIGN=$(BUILD)/eco/seq_held/src/design.json))
 # The full runs write the folders that the current check reads by default.
 signoff_command = $(or $(signoff_command_$(1)),make --no-print-directory $(1))
 
@@ -33,7 +24,7 @@ close_paren := )
 
 # The steps call make by name, not through the MAKE variable, so that make -n signoff
 # only prints this loop and starts no flow or sign-off run.
-signoff: ## both releases: every level to GDS, the ECO, every sign-off run, every own check and its bad case
+signoff: ## every level to GDS with its ECO round, both sign-off runs, every own check and its bad case
 	@mkdir -p $(signoff_logs); rm -f $(signoff_logs)/*.result; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    case $$step in \
@@ -66,7 +57,6 @@ signoff: ## both releases: every level to GDS, the ECO, every sign-off run, ever
 # The release runs read the databases that make signoff built, and the chip's levels check
 # reads the partition's report that make signoff left under build/signoff.
 .PHONY: release
-release: ## signoff run --release at both levels and on the release 1.1 ECO, into build/release/NAME
+release: ## signoff run --release at both levels, into build/release/NAME
 	signoff run signoff/teg_target.toml --release --out $(BUILD)/release/teg_target
 	signoff run signoff/teg_chip.toml --release --out $(BUILD)/release/teg_chip
-	signoff run signoff/teg_chip_seq_held.toml --release --out $(BUILD)/release/teg_chip_seq_held

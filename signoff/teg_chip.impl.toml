@@ -28,9 +28,7 @@ reason = "top registers become scan flops at the floorplan and the four chains a
 # pad's own supply pin: TopMetal2 on every VDD pad and on the west and east VSS pads,
 # TopMetal1 on the north and south VSS pads.
 [power]
-# Each partition draws its own sign-off power at the workload (40.7 mW, partition record 012),
-# which the top's grid carries.
-macro_mw.teg_target = 40.7
+# Each partition counts with the power of its own sign-off run, on the same workload.
 # The two lines below are written by `make chip-sources` (scripts/power/sources.tcl)
 # from the routed chip.
 sources.VDD = [["TopMetal2", 2839.25, 3373.75], ["TopMetal2", 2839.25, 1962.75], ["TopMetal2", 2839.25, 1215.75], ["TopMetal2", 2839.25, 2626.75], ["TopMetal2", 1670.00, 4095.25], ["TopMetal2", 744.00, 300.75], ["TopMetal2", 2314.00, 300.75], ["TopMetal2", 300.75, 368.00], ["TopMetal2", 300.75, 1962.75], ["TopMetal2", 300.75, 3290.75]]

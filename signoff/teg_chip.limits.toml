@@ -122,3 +122,14 @@ max = 36
 figure = "die_area_um2"
 min = 13600000
 max = 14050000
+
+# Release 2.0: each partition at its own sign-off power, typical corner, workload run.
+[[goal]]
+figure = "power_mw"
+max = 235.0
+
+# Release 2.0 replaces release 1.x in the test set without a new range calibration.
+[[goal]]
+figure = "bench_latency_samples"
+min = 27
+max = 27

@@ -20,3 +20,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Release 2.0: each bank port has one enable, the delay line reads a bank only when the
+# window enters it, and data registers are clocked only with data. Typical corner, whole
+# workload run.
+[[goal]]
+figure = "power_mw"
+max = 31.0
