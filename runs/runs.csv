@@ -53,3 +53,5 @@ record,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 033_all_release_1_1_clean,2026-12-25,teg_target,signoff,0.104,0.000,0.101,0,0,439810,"one make signoff from an empty folder at f0f62ef: the partition as in record 028 (same DEF, netlist and views); SIGNOFF PASS 29 checks, --release 29"
 033_all_release_1_1_clean,2026-12-25,teg_chip,signoff,0.180,0.000,0.093,0,0,257148,"same call: the pinned chip byte for byte as in record 032; SIGNOFF PASS 31 checks, --release 31; own checks and bad cases pass; hand-off of record 033 checked"
 033_all_release_1_1_clean,2026-12-25,teg_chip_seq_held,signoff,0.180,0.000,0.093,0,0,257230,"same call, 49 steps in 3 h 11 min: SEQ_HELD ECO as in record 032 (8 added, 0 moved, 114 rerouted); SIGNOFF PASS 32 checks, --release 32; own checks and bad cases pass; release 1.1 hand-off and its bad case checked"
+034_release_1_1_power_baseline,2026-12-25,teg_target,power,,,,,,,"record 033's partition: 36.47 mW by sign-off, banks 13.29 mW as figured and 18.39 mW counted by access (4.00 reads a sample)"
+034_release_1_1_power_baseline,2026-12-25,teg_chip_seq_held,power,,,,,,,"record 033's release 1.1 chip: 272.91 mW with partitions at 40.7 mW, 256.00 mW at their own 36.47 mW (power run alone)"
