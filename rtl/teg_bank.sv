@@ -9,11 +9,12 @@ module teg_bank (
   output logic [31:0] read_data
 );
 
-  // The macro's DLY pins must be tied high. BIST inputs are tied off.
+  // Each port has its own memory enable, with its write and read selects tied. The macro's
+  // DLY pins must be tied high. BIST inputs are tied off.
   RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
     .A_CLK      (clk),
     .A_MEN      (write_enable),
-    .A_WEN      (write_enable),
+    .A_WEN      (1'b1),
     .A_REN      (1'b0),
     .A_ADDR     (write_address),
     .A_DIN      (write_data),
@@ -31,7 +32,7 @@ module teg_bank (
     .B_CLK      (clk),
     .B_MEN      (read_enable),
     .B_WEN      (1'b0),
-    .B_REN      (read_enable),
+    .B_REN      (1'b1),
     .B_ADDR     (read_address),
     .B_DIN      (32'd0),
     .B_DLY      (1'b1),

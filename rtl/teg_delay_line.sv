@@ -4,11 +4,15 @@ module teg_delay_line
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 sample_valid,
   input  logic                 flush,
   input  logic [SAMPLE_W-1:0]  sample_i,
   input  logic [SAMPLE_W-1:0]  sample_q,
   input  logic [POINTER_W-1:0] delay_integer,
+  input  logic [1:0]           window_step,  // from the last valid sample to this one
+  input  logic                 borrow_possible,
+  input  logic                 delay_commit,
   output logic [3:0][SAMPLE_W-1:0] window_i,  // x[b+1], x[b], x[b-1], x[b-2] from the top
   output logic [3:0][SAMPLE_W-1:0] window_q
 );
@@ -60,6 +64,46 @@ module teg_delay_line
     end
   end
 
+  // BANK READS
+  // The first valid sample after a reset or a flush and a sample that takes a committed
+  // delay can move the window anywhere, so they read and capture all four banks. B_MEN has
+  // a long setup time, so the read enables come from registers only and cover every bank
+  // that the window may enter. The registered step then picks the banks that it enters.
+  logic       restart;
+  logic [1:0] previous_start;  // window start of the last valid sample, modulo 4
+  logic       window_reload;
+  logic [3:0] start_bank;
+  logic [3:0] second_bank;
+  logic [3:0] bank_read;
+  logic [3:0] bank_entered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b1;
+    end else if (flush) begin
+      restart <= 1'b1;
+    end else if (sample_valid) begin
+      restart <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      previous_start <= rotate;
+    end
+  end
+
+  assign window_reload = restart | delay_commit;
+  assign start_bank = 4'b0001 << previous_start;
+  assign second_bank = {start_bank[2:0], start_bank[3]};
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_read[bank] = sample_valid & (window_reload | start_bank[bank] | (borrow_possible & second_bank[bank]));
+      bank_entered[bank] = window_reload | ((window_step != 2'd0) & start_bank[bank]) | ((window_step == 2'd2) & second_bank[bank]);
+    end
+  end
+
   // BANKS
   logic [2*SAMPLE_W-1:0] read_data [4];
 
@@ -69,7 +113,7 @@ module teg_delay_line
       .write_enable (sample_valid & (write_pointer[1:0] == 2'(bank))),
       .write_address(write_pointer[POINTER_W-1:2]),
       .write_data   ({sample_q, sample_i}),
-      .read_enable  (sample_valid),
+      .read_enable  (bank_read[bank]),
       .read_address (read_row[bank]),
       .read_data    (read_data[bank])
     );
@@ -78,12 +122,17 @@ module teg_delay_line
   // READ REGISTERS
   // Bank outputs are registered with no logic in front, because the SRAM read leaves
   // under a nanosecond of the cycle. The rotation is decoded during the access into one
-  // select per tap and bank, with unwritten taps selecting nothing.
-  logic [2*SAMPLE_W-1:0] read_register [4];
+  // select per tap and bank, with unwritten taps selecting nothing. A bank that the window
+  // did not enter keeps its word, which is still the sample that its tap needs.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [2*SAMPLE_W-1:0] read_register [4];  // one gated clock for each bank
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]            rotate_access;
+  logic [3:0]            capture_access;  // window entered the bank
   logic [3:0]            tap_written_access;
   logic [3:0]            tap_select_access [4];
   logic [3:0]            tap_select [4];
+  logic [3:0]            read_clk;
 
   always_comb begin
     for (int tap = 0; tap < 4; tap++) begin
@@ -94,13 +143,24 @@ module teg_delay_line
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      read_register[bank] <= read_data[bank];
-    end
     rotate_access <= rotate;
+    capture_access <= bank_entered & {4{sample_valid}};
     tap_written_access <= tap_written;
     for (int tap = 0; tap < 4; tap++) begin
       tap_select[tap] <= tap_select_access[tap];
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_read
+    teg_clock_gate u_gate_read (
+      .clk        (clk),
+      .enable     (capture_access[bank]),
+      .test_enable(scan_en),
+      .gated_clk  (read_clk[bank])
+    );
+
+    always_ff @(posedge read_clk[bank]) begin
+      read_register[bank] <= read_data[bank];
     end
   end
 

@@ -3,6 +3,8 @@ module teg_mixer
   import teg_pkg::*;
 (
   input  logic                clk,
+  input  logic                scan_en,
+  input  logic [1:0]          stage_valid,  // valid bits of the samples, then of the products
   input  logic [FARROW_W-1:0] farrow_i,
   input  logic [FARROW_W-1:0] farrow_q,
   input  logic [SAMPLE_W-1:0] cosine,
@@ -17,6 +19,24 @@ module teg_mixer
   localparam int ROUND_W = MIX_W - 15;
   localparam int GAINED_W = ROUND_W + GAIN_W + 1;
   localparam int SCALED_W = GAINED_W - 15;
+
+  // STAGE CLOCKS
+  logic product_clk;
+  logic rounding_clk;
+
+  teg_clock_gate u_gate_products (
+    .clk        (clk),
+    .enable     (stage_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk  (product_clk)
+  );
+
+  teg_clock_gate u_gate_rounding (
+    .clk        (clk),
+    .enable     (stage_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk  (rounding_clk)
+  );
 
   // ROTATE
   // The four products are registered before they are summed, because two of them and
@@ -41,7 +61,7 @@ module teg_mixer
   assign phasor_cosine = PRODUCT_W'(signed'(cosine));
   assign phasor_sine = PRODUCT_W'(signed'(sine));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     i_cosine <= sample_i * phasor_cosine;
     q_sine <= sample_q * phasor_sine;
     i_sine <= sample_i * phasor_sine;
@@ -51,7 +71,7 @@ module teg_mixer
   assign rotated_i = MIX_W'(i_cosine) - MIX_W'(q_sine) + MIX_W'(16384);
   assign rotated_q = MIX_W'(i_sine) + MIX_W'(q_cosine) + MIX_W'(16384);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rounding_clk) begin
     round_i <= ROUND_W'(rotated_i >>> 15);
     round_q <= ROUND_W'(rotated_q >>> 15);
   end

@@ -3,6 +3,8 @@ module teg_nco
   import teg_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     scan_en,
+  input  logic                     stage_valid,  // with the phase index
   input  logic [PHASE_INDEX_W-1:0] phase_index,
   output logic [SAMPLE_W-1:0]      cosine,
   output logic [SAMPLE_W-1:0]      sine
@@ -292,7 +294,17 @@ module teg_nco
   assign cosine_negative = quadrant[1] ^ quadrant[0];
   assign sine_negative = quadrant[1];
 
-  always_ff @(posedge clk) begin
+  // PHASOR REGISTERS
+  logic phasor_clk;
+
+  teg_clock_gate u_gate_phasor (
+    .clk        (clk),
+    .enable     (stage_valid),
+    .test_enable(scan_en),
+    .gated_clk  (phasor_clk)
+  );
+
+  always_ff @(posedge phasor_clk) begin
     cosine <= cosine_negative ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
     sine <= sine_negative ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
   end

@@ -79,24 +79,30 @@ module teg_target
   logic [PHASE_INDEX_W-1:0] phase_index;
   logic [GAIN_W-1:0]        sample_gain;
   logic                     sample_enable;
+  logic [1:0]               window_step;
+  logic                     borrow_possible;
+  logic                     delay_commit;
 
   teg_trajectory u_trajectory (
-    .clk           (core_clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .sample_valid  (sample_valid),
-    .flush         (flush_in),
-    .par_sel       (par_sel_in),
-    .par_wr        (par_wr_in),
-    .par_field     (par_field_in),
-    .par_data      (par_data_in),
-    .par_commit    (par_commit_in),
-    .delay_integer (delay_integer),
-    .delay_fraction(delay_fraction),
-    .delay_hazard  (delay_hazard),
-    .phase_index   (phase_index),
-    .sample_gain   (sample_gain),
-    .sample_enable (sample_enable)
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .sample_valid   (sample_valid),
+    .flush          (flush_in),
+    .par_sel        (par_sel_in),
+    .par_wr         (par_wr_in),
+    .par_field      (par_field_in),
+    .par_data       (par_data_in),
+    .par_commit     (par_commit_in),
+    .delay_integer  (delay_integer),
+    .delay_fraction (delay_fraction),
+    .delay_hazard   (delay_hazard),
+    .phase_index    (phase_index),
+    .sample_gain    (sample_gain),
+    .sample_enable  (sample_enable),
+    .window_step    (window_step),
+    .borrow_possible(borrow_possible),
+    .delay_commit   (delay_commit)
   );
 
   // DELAY LINE
@@ -104,25 +110,31 @@ module teg_target
   logic [3:0][SAMPLE_W-1:0] window_q;
 
   teg_delay_line u_delay_line (
-    .clk          (core_clk),
-    .rst_n        (rst_n),
-    .sample_valid (sample_valid),
-    .flush        (flush_in),
-    .sample_i     (sample_i),
-    .sample_q     (sample_q),
-    .delay_integer(delay_integer),
-    .window_i     (window_i),
-    .window_q     (window_q)
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .sample_valid   (sample_valid),
+    .flush          (flush_in),
+    .sample_i       (sample_i),
+    .sample_q       (sample_q),
+    .delay_integer  (delay_integer),
+    .window_step    (window_step),
+    .borrow_possible(borrow_possible),
+    .delay_commit   (delay_commit),
+    .window_i       (window_i),
+    .window_q       (window_q)
   );
 
   // SIDE PIPELINES
   // Valid bits take the reset and the flush. The rest travel as plain data beside them.
-  logic [STAGE_GAIN:1]      valid_stage;
-  logic [STAGE_GAIN:1]      hazard_stage;
-  logic [FRAC_W-1:0]        fraction_stage [1:STAGE_TAPS];
-  logic [PHASE_INDEX_W-1:0] phase_stage [1:STAGE_PHASOR];
-  logic [GAIN_W-1:0]        gain_stage [1:STAGE_GAIN];
-  logic [STAGE_GAIN:1]      enable_stage;
+  logic [STAGE_GAIN:1]                      valid_stage;
+  logic [STAGE_GAIN:1]                      hazard_stage;
+  logic [STAGE_TAPS:1][FRAC_W-1:0]          fraction_stage;
+  logic [STAGE_PHASOR:1][PHASE_INDEX_W-1:0] phase_stage;
+  logic [STAGE_GAIN:1][GAIN_W-1:0]          gain_stage;
+  logic [STAGE_GAIN:1]                      enable_stage;
+  logic [STAGE_GAIN:1]                      valid_before;  // valid bit of the stage before
+  logic [STAGE_GAIN:1]                      side_clk;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,18 +148,43 @@ module teg_target
 
   always_ff @(posedge core_clk) begin
     hazard_stage <= {hazard_stage[STAGE_GAIN-1:1], delay_hazard};
-    enable_stage <= {enable_stage[STAGE_GAIN-1:1], sample_enable};
+  end
+
+  // A stage of side data loads only when the stage before holds a valid sample.
+  assign valid_before = {valid_stage[STAGE_GAIN-1:1], sample_valid};
+
+  for (genvar stage = 1; stage <= STAGE_GAIN; stage++) begin : g_side
+    teg_clock_gate u_gate_side (
+      .clk        (core_clk),
+      .enable     (valid_before[stage]),
+      .test_enable(scan_en),
+      .gated_clk  (side_clk[stage])
+    );
+  end
+
+  always_ff @(posedge side_clk[1]) begin
     fraction_stage[1] <= delay_fraction;
     phase_stage[1] <= phase_index;
     gain_stage[1] <= sample_gain;
-    for (int stage = 2; stage <= STAGE_TAPS; stage++) begin
-      fraction_stage[stage] <= fraction_stage[stage-1];
-    end
-    for (int stage = 2; stage <= STAGE_PHASOR; stage++) begin
-      phase_stage[stage] <= phase_stage[stage-1];
-    end
-    for (int stage = 2; stage <= STAGE_GAIN; stage++) begin
+    enable_stage[1] <= sample_enable;
+  end
+
+  for (genvar stage = 2; stage <= STAGE_GAIN; stage++) begin : g_side_data
+    always_ff @(posedge side_clk[stage]) begin
       gain_stage[stage] <= gain_stage[stage-1];
+      enable_stage[stage] <= enable_stage[stage-1];
+    end
+
+    if (stage <= STAGE_TAPS) begin : g_fraction
+      always_ff @(posedge side_clk[stage]) begin
+        fraction_stage[stage] <= fraction_stage[stage-1];
+      end
+    end
+
+    if (stage <= STAGE_PHASOR) begin : g_phase
+      always_ff @(posedge side_clk[stage]) begin
+        phase_stage[stage] <= phase_stage[stage-1];
+      end
     end
   end
 
@@ -156,17 +193,21 @@ module teg_target
   logic [FARROW_W-1:0] farrow_q;
 
   teg_farrow u_farrow_i (
-    .clk     (core_clk),
-    .window  (window_i),
-    .fraction(fraction_stage[STAGE_TAPS]),
-    .result  (farrow_i)
+    .clk        (core_clk),
+    .scan_en    (scan_en),
+    .stage_valid(valid_stage[STAGE_PHASOR:STAGE_TAPS]),
+    .window     (window_i),
+    .fraction   (fraction_stage[STAGE_TAPS]),
+    .result     (farrow_i)
   );
 
   teg_farrow u_farrow_q (
-    .clk     (core_clk),
-    .window  (window_q),
-    .fraction(fraction_stage[STAGE_TAPS]),
-    .result  (farrow_q)
+    .clk        (core_clk),
+    .scan_en    (scan_en),
+    .stage_valid(valid_stage[STAGE_PHASOR:STAGE_TAPS]),
+    .window     (window_q),
+    .fraction   (fraction_stage[STAGE_TAPS]),
+    .result     (farrow_q)
   );
 
   // DOPPLER AND GAIN
@@ -177,6 +218,8 @@ module teg_target
 
   teg_nco u_nco (
     .clk        (core_clk),
+    .scan_en    (scan_en),
+    .stage_valid(valid_stage[STAGE_PHASOR]),
     .phase_index(phase_stage[STAGE_PHASOR]),
     .cosine     (cosine),
     .sine       (sine)
@@ -184,6 +227,8 @@ module teg_target
 
   teg_mixer u_mixer (
     .clk          (core_clk),
+    .scan_en      (scan_en),
+    .stage_valid  (valid_stage[STAGE_GAIN-1:STAGE_PHASOR+1]),
     .farrow_i     (farrow_i),
     .farrow_q     (farrow_q),
     .cosine       (cosine),

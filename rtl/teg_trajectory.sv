@@ -17,7 +17,10 @@ module teg_trajectory
   output logic                     delay_hazard,
   output logic [PHASE_INDEX_W-1:0] phase_index,
   output logic [GAIN_W-1:0]        sample_gain,
-  output logic                     sample_enable
+  output logic                     sample_enable,
+  output logic [1:0]               window_step,  // window start step to the next valid sample
+  output logic                     borrow_possible,
+  output logic                     delay_commit
 );
 
   // Every clock gate is also open while rst_n is low, so each gated register sees clock
@@ -316,6 +319,7 @@ module teg_trajectory
   assign ramp_use = load_select[FIELD_RAMP] ? ramp_shadow : ramp;
   assign sample_gain = load_select[FIELD_GAIN] ? gain_shadow : gain;
   assign sample_enable = load_select[FIELD_ENABLE] ? enable_shadow : target_enable;
+  assign delay_commit = load_select[FIELD_DELAY];
 
   // DELAY TAPS
   logic [POINTER_W-1:0] delay_whole;
@@ -398,6 +402,33 @@ module teg_trajectory
   assign phase_next = phase_use + frequency_use;
   assign frequency_next = frequency_use + {{GUARD_W{ramp_use[PARAM_W-1]}}, ramp_use};
 
+  // WINDOW STEP
+  // The next window start moves by 1 - (N' - N) on the clamped delays. Each carry choice
+  // gets its own candidate, clamped from its own whole part, because outside 2 to 2045 the
+  // carry moves the whole part while N stays.
+  logic [1:0] step_up;
+  logic [1:0] step_down;
+  logic [1:0] window_step_next;
+  logic       borrow_possible_next;
+
+  assign step_up = (delay_whole >= POINTER_W'(DELAY_MIN) && delay_whole <= POINTER_W'(DELAY_MAX - 1)) ? 2'd0 : 2'd1;
+  assign step_down = (delay_whole >= POINTER_W'(DELAY_MIN + 1) && delay_whole <= POINTER_W'(DELAY_MAX)) ? 2'd2 : 2'd1;
+
+  always_comb begin
+    if (delay_hold_use | delay_over | delay_under) begin
+      window_step_next = 2'd1;
+    end else begin
+      case ({step_negative, fraction_carry})
+        2'b01: window_step_next = step_up;
+        2'b10: window_step_next = step_down;
+        default: window_step_next = 2'd1;
+      endcase
+    end
+  end
+
+  // A borrow needs a fraction below the step, and every step is under 2^-6 sample.
+  assign borrow_possible_next = step_negative & ~(|delay_use[FRACTION_W-1 -: 6]);
+
   // STATE REGISTERS
   logic delay_clk;
   logic rate_clk;
@@ -460,9 +491,13 @@ module teg_trajectory
     if (!rst_n) begin
       delay <= DELAY_RESET;
       delay_hold <= 1'b0;
+      window_step <= '0;
+      borrow_possible <= 1'b0;
     end else begin
       delay <= delay_next;
       delay_hold <= delay_hold_next;
+      window_step <= window_step_next;
+      borrow_possible <= borrow_possible_next;
     end
   end
 
