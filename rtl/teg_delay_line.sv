@@ -124,9 +124,7 @@ module teg_delay_line
   // under a nanosecond of the cycle. The rotation is decoded during the access into one
   // select per tap and bank, with unwritten taps selecting nothing. A bank that the window
   // did not enter keeps its word, which is still the sample that its tap needs.
-  /* verilator lint_off MULTIDRIVEN */
-  logic [2*SAMPLE_W-1:0] read_register [4];  // one gated clock for each bank
-  /* verilator lint_on MULTIDRIVEN */
+  logic [2*SAMPLE_W-1:0] read_register [4];
   logic [1:0]            rotate_access;
   logic [3:0]            capture_access;  // window entered the bank
   logic [3:0]            tap_written_access;
@@ -159,9 +157,14 @@ module teg_delay_line
       .gated_clk  (read_clk[bank])
     );
 
+    // One register per bank keeps each word on its own gated clock, never a memory.
+    logic [2*SAMPLE_W-1:0] read_word;
+
     always_ff @(posedge read_clk[bank]) begin
-      read_register[bank] <= read_data[bank];
+      read_word <= read_data[bank];
     end
+
+    assign read_register[bank] = read_word;
   end
 
   // ROTATE INTO TAP ORDER
