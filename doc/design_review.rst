@@ -7,7 +7,9 @@ to the fix below, which the specification now carries. Rows 1 to 21 are the firs
 rows 22 to 25 a second review of the fixed plan. Rows 26 to 32 come from a review of the
 SPI budget, the die outline and the sequencer at RTL freeze. Rows 33 to 36 come from a
 review of the plan for release 1.1, which adds the held-PLAY status bit as an ECO on the
-released chip. Serious findings come first within each review.
+released chip. Rows 37 to 42 come from two reviews of the plan for release 2.0, which cuts
+the partition's power by reading only the banks that the window enters and by clocking
+data registers only with data. Serious findings come first within each review.
 
 A run named by its plusargs is a run of the chip testbench. Other rows name the sign-off
 check or our own script that covers them. Where the run is left empty, the covering test is
@@ -360,3 +362,73 @@ described and its run is not yet named.
      - No exception. The placement item already leaves fill and decap cells out.
      - The frozen check's placement item on the edited chip.
      - ``signoff/teg_chip_seq_held.toml`` at commit d08cc10, run records 031, 032 and 033
+   * - 37
+     - serious
+     - A capture step taken from the fraction carry disagrees with the clamped N. After a
+       commit of d = 1.75 with v = +2^-7 the requested N rises from 1 to 2 while the clamped
+       N stays at 2, so the window moves by one where the carry says it stayed, bank 3 is
+       read and not captured, and three outputs use x[5027] in place of x[5031] with
+       ``hazard`` low. Above 2045 and in the saturated hold every add carries, and the
+       window freezes.
+     - The step is that of the clamped and held N that the address path uses. Each of the
+       three candidates is clamped beside the fraction add with its own step, and the carry
+       selects one (specification, "Bank reads").
+     - ``make check-delay-line``: a requested N rising through 2 and through 2045 by commit
+       and by acceleration, and the saturated hold at both ends with the rate running.
+       ``make check-delay-line-bad`` fails on the carry-alone copy.
+     - CI
+   * - 38
+     - serious
+     - The partition's 36.5 mW and the 40.7 mW at which the chip counted each partition
+       differ by the write power. Moving the chip to the partition's own figure lowers it by
+       about 17 mW with no design change, which a before-and-after table would credit to the
+       release.
+     - The banks' figures in sign-off's ``power/instances.tsv`` settle the split before the
+       change. The goals stand on each level's own sign-off figure, and the records show the
+       chip's bookkeeping correction apart from the saving.
+     - ``scripts/power/bank_access.py`` on the partition's sign-off run, and a power run on
+       release 1.1's chip with the partitions at their own figure (256.00 mW against
+       272.91 mW).
+     - run record 034
+   * - 39
+     - serious
+     - The plan said the workload's samples are valid in about 60% of core cycles. Most of
+       the gating saving would then fall in the programming phase, and at a sustained
+       100 MSPS a partition would draw more than the goal while the IR analysis took a
+       current below the streaming one.
+     - Measured on release 1.1's partition: the stream runs while the host programs the
+       chip, and samples are valid in 83.9% of core cycles over the whole run (98.71 per
+       us). The power stays over the whole workload run, and the gating estimate is the
+       share of cycles without a sample.
+     - ``scripts/power/bank_access.py`` prints the valid samples per us of each run.
+     - run record 034
+   * - 40
+     - serious
+     - Sign-off's power takes a bank's conditional energy from the separate duties of the
+       pins in its condition. With ``B_MEN`` and ``B_REN`` on one net the reads count at
+       0.84 squared of their number, so the banks read 13.3 mW where their accesses draw
+       18.4 mW, and after the change the figure would fall by about 7 mW more than the
+       banks' power does.
+     - Each bank port is enabled by its memory enable alone, with ``B_REN`` and ``A_WEN``
+       held at 1, so every access counts once. The records give release 1.1's banks both as
+       figured and as counted by access.
+     - The chip and partition benches on the new ports, and ``bank_access.py`` against
+       sign-off's bank figures.
+     - run record 034
+   * - 41
+     - minor
+     - "The rate's sign bit and the fraction's top six bits, all zero" read as reading bank
+       (s + 1) mod 4 for a positive rate. Built that way, every borrow of an approaching
+       target leaves that bank stale (v = -2^-8 and d = 100.002 at k = 20,000).
+     - The superset is the rate's sign bit set and the fraction's top six bits all zero.
+     - ``make check-delay-line-bad`` fails on the sign-clear copy (2,157 wrong windows).
+     - CI
+   * - 42
+     - minor
+     - The budgets gave ``B_ADDR`` -0.7 ns of setup and the plan's power section -0.5 ns.
+     - One figure, about -0.5 ns at the slow corner with a sharp clock. The specification's
+       address budget, recomputed with it, leaves 7.8 ns derated and 7.4 ns before the 5%
+       derate.
+     - The partition's sign-off timing (``scripts/timing/power_paths.py`` lists the
+       address path's slack at each bank).
+     -

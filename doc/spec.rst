@@ -388,10 +388,10 @@ Address, register to B_ADDR                   ns
 Period                                        8.5
 Setup uncertainty                             -0.25
 Bank clock advance                            -0.5
-B_ADDR setup (about -0.7 ns)                  +0.7
+B_ADDR setup (about -0.5 ns, sharp clock)     +0.5
 Clock to Q of the launching flop              -0.45
-Left for logic and wire, derated              8.0
-Left before the 5% derate                     7.6
+Left for logic and wire, derated              7.8
+Left before the 5% derate                     7.4
 ============================================  ===========
 
 The read registers therefore sit beside the DOUT pins, and the address logic sits between
