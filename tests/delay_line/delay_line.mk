@@ -6,7 +6,7 @@ delay_line_models := $(addprefix $(DELAY_LINE_KIT)/sg13g2_sram/verilog/,RM_IHPSG
 	    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
 	$(addprefix $(DELAY_LINE_KIT)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
 delay_line_bench := tests/delay_line/teg_delay_line_tb.sv
-delay_line_bad_edits := capture_from_carry borrow_on_sign_clear
+delay_line_bad_edits := capture_from_carry borrow_on_sign_clear bank_written_every_sample
 
 .PHONY: check-delay-line check-delay-line-bad
 
