@@ -55,3 +55,4 @@ record,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 033_all_release_1_1_clean,2026-12-25,teg_chip_seq_held,signoff,0.180,0.000,0.093,0,0,257230,"same call, 49 steps in 3 h 11 min: SEQ_HELD ECO as in record 032 (8 added, 0 moved, 114 rerouted); SIGNOFF PASS 32 checks, --release 32; own checks and bad cases pass; release 1.1 hand-off and its bad case checked"
 034_release_1_1_power_baseline,2026-12-25,teg_target,power,,,,,,,"record 033's partition: 36.47 mW by sign-off, banks 13.29 mW as figured and 18.39 mW counted by access (4.00 reads a sample)"
 034_release_1_1_power_baseline,2026-12-25,teg_chip_seq_held,power,,,,,,,"record 033's release 1.1 chip: 272.91 mW with partitions at 40.7 mW, 256.00 mW at their own 36.47 mW (power run alone)"
+035_teg_target_power_first_build,2026-12-25,teg_target,signoff,0.074,0.000,0.101,0,0,448290,"release 2.0 RTL on release 1.1 settings: SIGNOFF FAIL (electrical: A_DIN[14] slew 0.668 against 0.595 at two banks; record); power 31.54 mW against 31.0 (banks 8.48, clock 7.34 up from 6.00); tree trials lead to buf_4 as the largest clock buffer"

@@ -59,9 +59,10 @@ export PRE_CTS_TCL = $(TARGET_DIR)/clock_banks_off.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 # The tree builder takes the largest buffer it may use for the root, the trunk and every
-# cluster. Left open, that was buf_16 (45 um2) behind each group of 8 flops, which took the
-# east block over its density, so the list stops at buf_8.
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# cluster. The gated groups are too small for sink clustering, so their leaves drive 4 to 6
+# flops each, and buf_8 there drew 7.5 mW of clock power where buf_4 draws 5.1 mW (placed
+# partition, workload activity). The list therefore stops at buf_4.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TARGET_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -16,6 +16,12 @@ report_state "before skew"
 set layout_before [layout_state]
 remove_fillers
 
+# SLEW ON EXTRACTED WIRING
+# The first pass repairs slew on wire-load estimates for the nets that it rewires. A write
+# data net to two banks left it 0.07 ns over the banks' A_DIN limit once routed, so slew and
+# capacitance are repaired again here, where the repaired layout's wiring is extracted.
+repair_design -slew_margin 10 -cap_margin 10
+
 # USEFUL SKEW
 # The Farrow sums end on xor, xnor and nand3 cells that come in one size only, so sizing
 # cannot close them. Each capture register still below the margin gets its clock through
