@@ -22,6 +22,29 @@ remove_fillers
 # capacitance are repaired again here, where the repaired layout's wiring is extracted.
 repair_design -slew_margin 10 -cap_margin 10
 
+# CLOCK SLEW
+# Sign-off holds every clock pin to 150 ps at the typical corner, which this session does not
+# load. The buf_4 leaf with the longest nets gave 0.248 ns at the slow corner and 152 ps at
+# the typical one, so every tree buffer whose loads see more than 0.2 ns here becomes a buf_8.
+set clock_slew_limit 0.2
+set clock_buffers_sized 0
+foreach cell [get_cells -quiet {clkbuf* clock_split*}] {
+    if {[get_property $cell ref_name] eq "sg13g2_buf_8"} {
+        continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    if {$worst > $clock_slew_limit} {
+        replace_cell $cell sg13g2_buf_8
+        incr clock_buffers_sized
+        puts [format "ECO skew: clock buffer %s to buf_8, load slew %.3f ns at slow" [get_full_name $cell] $worst]
+    }
+}
+puts "ECO skew: $clock_buffers_sized clock buffers sized up"
+
 # USEFUL SKEW
 # The Farrow sums end on xor, xnor and nand3 cells that come in one size only, so sizing
 # cannot close them. Each capture register still below the margin gets its clock through
