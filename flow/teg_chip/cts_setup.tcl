@@ -25,13 +25,14 @@ global_connect
 # two pairs, so the four partition pins sit behind equal paths. The top's registers hang
 # on three taps (north band, east column, west column by the middle channel), each behind a
 # chain of delay gates that stands in for the partition's own internal insertion. The builder
-# then grows leaves below the taps and the gated nets only. The partition's tree of buf_4
-# cells reaches its registers about 0.63 ns later than the earlier buf_8 tree, so each chain
-# holds one gate more than it did then (about 0.66 ns at the slow corner).
+# then grows leaves below the taps and the gated nets only. The partition's registers sit
+# 0.80 ns later behind its pin than they did on the earlier buf_8 tree (mean 2.558 against
+# 1.755 ns at the slow corner, typical extraction), so each chain holds two gates more than
+# it did then, about 0.87 ns.
 set core_delay_cells {
-  north {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
-  east {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
-  west {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+  north {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+  east {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+  west {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
 }
 
 proc clock_cell {name master x y input} {

@@ -74,8 +74,97 @@ proc register_state {data outputs} {
     return $state
 }
 
-# Clock arrivals of the registers at the slow corner
 source [file join [file dirname [info script]] clock_report.tcl]
+
+# GATED BRANCH BALANCE
+# The tree builder pads the root of the ungated registers with delay buffers and builds
+# each gated net on its own, two to five levels deep, so the small gated groups reach their
+# registers up to 0.6 ns before the ungated ones, and the banks' advance over the mean
+# shrinks to 0.2 ns. Each gate's clock pin therefore takes the delay cell that brings its
+# registers' mean nearest a target 0.15 ns before the latest ungated register, as long as
+# its latest register stays within 0.05 ns of that one and the paths that they launch keep
+# their setup slack or the margin.
+proc clock_gate_of {pin} {
+    set net [get_nets -of_objects $pin]
+    while {1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[string match sg13g2_slgcp* [get_property $cell ref_name]]} {
+            return [get_full_name $cell]
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    }
+}
+
+proc group_arrivals {pins} {
+    set times [lmap pin $pins { clock_arrival $pin slow }]
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set gate_groups [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+        dict lappend gate_groups [clock_gate_of $pin] [get_full_name $pin]
+    }
+}
+lassign [group_arrivals [dict get $gate_groups ""]] ungated_low ungated_high ungated_mean
+set balance_target [expr {$ungated_high - 0.15}]
+set balance_ceiling [expr {$ungated_high + 0.05}]
+puts [format "ECO balance: ungated registers %.3f to %.3f ns, target mean %.3f ns" \
+    $ungated_low $ungated_high $balance_target]
+
+set balance_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set balanced 0
+dict for {gate pins} $gate_groups {
+    if {$gate eq ""} {
+        continue
+    }
+    lassign [group_arrivals $pins] low high mean
+    set best [list [expr {abs($mean - $balance_target)}] "" $low $high $mean]
+    if {$mean >= $balance_target} {
+        continue
+    }
+    set outputs [get_pins -of_objects [get_cells -of_objects $pins] -filter "direction==output"]
+    set launched [expr {min([worst_slack max slow -from $outputs], $::env(ECO_SKEW_MARGIN))}]
+    set clock [get_pins $gate/CLK]
+    set buffer_name balance_${balanced}_
+    insert_buffer -buffer_cell [lindex $balance_cells 0] -net [get_nets -of_objects $clock] \
+        -load_pins $clock -buffer_name $buffer_name -net_name ${buffer_name}clock
+    set buffer [get_cells $buffer_name*]
+    foreach cell $balance_cells {
+        replace_cell $buffer $cell
+        lassign [group_arrivals $pins] cell_low cell_high cell_mean
+        if {$cell_high > $balance_ceiling || [worst_slack max slow -from $outputs] < $launched} {
+            break
+        }
+        if {abs($cell_mean - $balance_target) < [lindex $best 0]} {
+            set best [list [expr {abs($cell_mean - $balance_target)}] $cell $cell_low $cell_high $cell_mean]
+        }
+    }
+    lassign $best distance kept new_low new_high new_mean
+
+    # An unused buffer is taken out by hand, since remove_buffers also strips the tree.
+    if {$kept eq ""} {
+        set cell [sta::sta_to_db_inst $buffer]
+        set feed [[$cell findITerm A] getNet]
+        set branch [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        [sta::sta_to_db_pin $clock] connect $feed
+        odb::dbNet_destroy $branch
+        continue
+    }
+    replace_cell $buffer $kept
+    incr balanced
+    puts [format "ECO balance: %s %d registers %.3f to %.3f ns, with %s %.3f to %.3f ns" \
+        $gate [llength $pins] $low $high $kept $new_low $new_high]
+}
+puts "ECO balance: $balanced gates delayed"
+
+# Clock arrivals of the registers at the slow corner
 set arrivals {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
