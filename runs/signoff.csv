@@ -16,15 +16,15 @@ teg_chip,timed_endpoints,10845
 teg_chip,wire_length_um,1.47641e+06
 teg_target,bench_latency_samples,27
 teg_target,bench_msps,100
-teg_target,cell_area_um2,445241
+teg_target,cell_area_um2,447651
 teg_target,core_area_um2,1.39319e+06
 teg_target,die_area_um2,1.406e+06
 teg_target,excepted_endpoints,0
 teg_target,exceptions,3
-teg_target,hold_slack_ns,0.052773
+teg_target,hold_slack_ns,0.078257
 teg_target,period_ns,8.5
-teg_target,power_mw,29.17
-teg_target,setup_slack_ns,0.058956
+teg_target,power_mw,29.3565
+teg_target,setup_slack_ns,0.275806
 teg_target,synth_cells,34156
 teg_target,timed_endpoints,12347
-teg_target,wire_length_um,1.16381e+06
+teg_target,wire_length_um,1.16469e+06
