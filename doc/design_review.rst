@@ -431,4 +431,4 @@ described and its run is not yet named.
        derate.
      - The partition's sign-off timing (``scripts/timing/power_paths.py`` lists the
        address path's slack at each bank).
-     -
+     - run records 035 to 037

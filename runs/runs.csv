@@ -58,3 +58,4 @@ record,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 035_teg_target_power_first_build,2026-12-25,teg_target,signoff,0.074,0.000,0.101,0,0,448290,"release 2.0 RTL on release 1.1 settings: SIGNOFF FAIL (electrical: A_DIN[14] slew 0.668 against 0.595 at two banks; record); power 31.54 mW against 31.0 (banks 8.48, clock 7.34 up from 6.00); tree trials lead to buf_4 as the largest clock buffer"
 036_teg_target_power_buf4,2026-12-26,teg_target,signoff,0.059,0.000,0.053,0,0,445241,"buf_4 clock tree and ECO clock-slew sizing: SIGNOFF PASS 29 checks, power 29.17 mW (goal 31.0); own register skew 0.726 ns against 0.342 in release 1.1"
 037_teg_target_gate_balance,2026-12-26,teg_target,signoff,0.276,0.000,0.078,0,0,447650,"ECO round again with a delay cell at 42 clock gates: SIGNOFF PASS 29 checks, power 29.36 mW, register skew 0.360 ns (0.726 in record 036), banks 0.43 ns ahead"
+038_teg_chip_release_2_0_build,2026-12-26,teg_chip,signoff,0.220,0.000,0.113,0,0,256718,"chip on record 037 partition with two more delay gates in each register tap: SIGNOFF PASS 30 checks, power 227.66 mW (goal 235.0), IR 0.40%; core_clk 0.666 ns over all levels; own checks pass but check-netlist (east block 60.2%)"

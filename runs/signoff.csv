@@ -1,19 +1,19 @@
 name,figure,value
 teg_chip,bench_latency_samples,27
 teg_chip,bench_msps,100
-teg_chip,cell_area_um2,257148
+teg_chip,cell_area_um2,256718
 teg_chip,core_area_um2,9.0087e+06
 teg_chip,die_area_um2,1.38034e+07
 teg_chip,excepted_endpoints,754
 teg_chip,exceptions,49
-teg_chip,hold_slack_ns,0.09306
+teg_chip,hold_slack_ns,0.112951
 teg_chip,max_delays_ns,8.5
 teg_chip,period_ns,8.5
-teg_chip,power_mw,272.91
-teg_chip,setup_slack_ns,0.180112
-teg_chip,synth_cells,7645
+teg_chip,power_mw,227.662
+teg_chip,setup_slack_ns,0.219728
+teg_chip,synth_cells,7627
 teg_chip,timed_endpoints,10845
-teg_chip,wire_length_um,1.47641e+06
+teg_chip,wire_length_um,1.46434e+06
 teg_target,bench_latency_samples,27
 teg_target,bench_msps,100
 teg_target,cell_area_um2,447651

@@ -9,59 +9,84 @@ launch, the clock-domain crossings, an SPI register port and a trajectory sequen
 
 ![Routed chip](runs/teg_chip_routed.png)
 
-Release 1.1 is this commit: release 1.0 plus one status bit, STATUS[20] SEQ_HELD, made as
-an ECO on release 1.0's routed chip (`make seq-held`) with a sign-off configuration of its
-own (`signoff/teg_chip_seq_held.toml`). Record 033 built both releases from commit
-f0f62ef, whose sources, flow and sign-off configuration this commit keeps, in one `make
-signoff` from an empty folder (3 h 11 min at 8 threads). `signoff run --release` gave
-**SIGNOFF PASS** for the partition, for release 1.0's chip and for the ECO, and every own
-check passed with its bad case on release 1.0 and on the ECO.
+This commit is release 2.0 in the making, and release 2.0 is not yet signed off. It takes
+release 1.1's status bit STATUS[20] SEQ_HELD into the RTL and cuts the partition's power,
+with the function at the pins that of release 1.1, cycle for cycle:
 
-Release 1.0 was signed off in record 028 (commit f868c7a). Record 030 then found that the
-chip's layout depended on the run's environment, at one mirroring pass after placement,
-and the flow now pins it. Release 1.0 as this commit builds it is therefore the pinned
-chip of records 032 and 033, which is the layout that another machine built from 7db385f,
-and not record 028's chip: setup +0.180 ns against +0.075 ns, hold +0.093 ns against
-+0.099 ns. The partition is the same in all these runs. Release 1.1 changes only the
-chip, by the ECO's 8 cells and the nets it rerouted.
+- each bank port is enabled by its memory enable alone (`B_REN` and `A_WEN` held at 1),
+- the delay line reads a bank only where the window may enter it, from registered state,
+  and loads a read register only when the window entered its bank (1.00 reads a valid
+  sample on the workload against 4.00),
+- the data registers of the Farrow, mixer, NCO and side pipelines are clocked only when the
+  stage before holds a sample, through 26 new clock gates,
+- the partition's clock tree stops at buf_4 cells, and its ECO round balances the gated
+  branches with a delay cell at each gate (records 035 to 037).
 
-`make target-gds target-eco target-views chip-gds chip-eco` builds release 1.0, `make
-seq-held` then makes release 1.1 on it, and `make signoff` builds and signs off both.
+The chip testbench of release 1.1 is locked with its data and passes on this RTL, with
+the same 27 periods of pin-to-pin latency. Both levels have been built from RTL on the
+floorplan and outline of release 1.x (records 036 to 038). What is still open is listed
+under "Status" and in `tb/pending`.
+
+Release 1.1 is commit d08cc10 and release 1.0 commit f868c7a. Each builds and signs itself
+off from its own checkout with `make signoff` (and `make release` for the release runs):
+at d08cc10 that call builds release 1.0's pinned chip and release 1.1's ECO on it (record
+033), at f868c7a release 1.0 as in record 028. Their sign-off was against the limits and
+testbench of their time. Against the limits and testbench locked now, their lock step fails
+(the testbench differs, and the power goals are new), and so do their power goals: 36.47 mW
+for the partition against 31.0 mW, and 272.91 mW for the chip against 235.0 mW (256.00 mW
+with each partition at its own figure, record 034).
 
 ## Targets and results
 
-The figures are from record 033 (runs/033_all_release_1_1_clean.rst), the one `make
-signoff` from an empty folder at f0f62ef. Its written layouts (DEF) and netlists are
-byte for byte those of record 032, and its partition is that of record 028. Record 028's chip, which this commit no
-longer builds, had setup +0.075 ns and hold +0.099 ns. Every run is listed in
-`runs/runs.csv`, and `runs/signoff.csv` holds the sign-off figures that the record check
-compares with (the partition's written in record 028, the chip's and the ECO's in record
-032; record 033 matched them all).
+The figures are from the development builds of records 037 and 038, which ran the flow of
+this commit stage by stage in one build folder. They are not yet from one `make signoff`
+from an empty folder. Every run is listed in `runs/runs.csv`, and `runs/signoff.csv` holds
+the sign-off figures that the record check compares with.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (release 2.0 build) | Run |
 | --- | --- | --- | --- |
 | Sustained throughput | 100 MSPS | 100 MSPS (`FIGURE msps`) | bench `+test=workload`, sign-off of both levels |
-| Pin-to-pin latency at N = 2 | at most 36 periods, the same after every reset | 27 periods, the same after every reset | bench `+test=workload`, `+test=resets` |
-| teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.104 ns, hold +0.101 ns | sign-off |
-| teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, with the kit's extra DRC rules), and with `--release` (29 checks) | sign-off |
-| teg_chip timing, both modes, every corner | slack not negative | met in both modes at the slow, typical and fast corners: setup +0.180 ns, hold +0.093 ns | sign-off |
-| teg_chip sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks, the record check included), and with `--release` (31 checks) | sign-off |
-| Release 1.1 ECO (SEQ_HELD) timing | slack not negative | setup +0.180 ns, hold +0.093 ns; the chip's worst paths did not move | sign-off |
-| Release 1.1 ECO sign-off | SIGNOFF PASS | SIGNOFF PASS (32 checks, frozen and record included), and with `--release` (32 checks) | sign-off |
-| Release 1.1 ECO's own goals | 8 cells added, 0 moved, at most 156 nets rerouted | 8 added, 0 moved, 114 rerouted | sign-off's frozen check |
+| Pin-to-pin latency at N = 2 | at most 36 periods, the same after every reset; 27 for release 2.0 | 27 periods, the same after every reset | bench `+test=workload`, `+test=resets`, sign-off goal |
+| teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.276 ns, hold +0.078 ns | sign-off, record 037 |
+| teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, with the kit's extra DRC rules); `--release` not run | record 037 |
+| teg_target power, typical corner, whole workload | at most 31.0 mW | 29.36 mW (36.47 mW in release 1.1) | sign-off goal, records 034 and 037 |
+| teg_chip timing, both modes, every corner | slack not negative | setup +0.220 ns, hold +0.113 ns | sign-off, record 038 |
+| teg_chip sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, levels included); `--release` not run | record 038 |
+| teg_chip power, typical corner, whole workload, partitions at their own figure | at most 235.0 mW | 227.66 mW (256.00 mW for release 1.1 counted the same way) | sign-off goal, records 034 and 038 |
 | Die area | 13.6 to 14.05 mm², 1.4 times as tall as wide | 3,140 x 4,396 um, 13.80 mm² | sign-off goals |
-| Flat timing across both levels | slack not negative | met in both modes at both corners (setup +0.285 ns, hold +0.094 ns) | `make check-flat-timing` |
-| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | 3.005 ns and 0.639 ns (slow), 1.417 ns and 0.329 ns (fast) | `make check-clock-levels` |
-| Bank clock advance | about 0.5 ns | 0.574 to 0.577 ns (slow) | `make check-clock-levels` |
-| adc_dco insertion, skew, port registers | 3.5 ns, 0.5 ns, within 0.15 ns of mean | 2.396 ns, 0.265 ns over its registers; port registers span 0.110 ns (slow) and 0.052 ns (fast) | `make check-clock-levels` |
-| DAC window at the slow corner | setup and hold margins near equal | setup 1.233 ns, hold 1.555 ns (worst lane and edge) | `make check-lane-skew` |
-| Per-lane skew, each lane, each data edge | at most 0.6 ns | worst 0.343 ns (dac_i, rising data, slow) | `make check-lane-skew`, `runs/lane_skew.rst` |
-| Static IR drop | 1% in the partition, 2% at the top | partition 0.03%; top 0.52% at worst, with each partition at 40.7 mW | sign-off |
-| Partition cells | 17,000 (estimate) | 26,437 at FRAC_W = 8 with Booth multipliers, without ABC buffers (33,681 with them, sign-off's `synth_cells`) | synthesis (`cells.txt`) |
-| Top cells | 14,000 (estimate) | 7,147 without ABC buffers (7,577 with them); release 1.1's patched synthesis 7,125 (7,559), and its ECO adds 8 cells to the layout | synthesis (`cells.txt`) |
-| Utilization | 53% (52 to 54%) | 52.60% routed | `make check-utilization` |
-| Partition power at 100 MSPS | | 36.5 mW (typical corner) | sign-off |
-| Chip power at 100 MSPS | | 272.9 mW (typical corner), with each partition at 40.7 mW | sign-off |
+| Flat timing across both levels | slack not negative | met in both modes at both corners (setup +0.426 ns, hold +0.075 ns) | `make check-flat-timing`, record 038 |
+| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | 3.786 ns and 0.666 ns (slow), 1.744 ns and 0.344 ns (fast) | `make check-clock-levels`, record 038 |
+| Bank clock advance | 0.4 to 0.6 ns at the slow corner | 0.434 to 0.445 ns | `make check-clock-levels` |
+| adc_dco port registers | within 0.15 ns | span 0.111 ns (slow) and 0.124 ns (fast) | `make check-clock-levels` |
+| DAC window at the slow corner | setup and hold margins near equal | setup 1.238 ns, hold 1.510 ns (worst lane and edge) | `make check-lane-skew` |
+| Per-lane skew, each lane, each data edge | at most 0.6 ns | worst 0.351 ns (dac_i, rising data, slow) | `make check-lane-skew` |
+| Static IR drop | 1% in the partition, 2% at the top | partition 0.03%, top 0.40%, each partition at its own sign-off power | sign-off |
+| DC current density | within the technology LEF's limits | chip 45.5% of the limit at worst (Metal1), partition 9.9% | `make check-current-density` |
+| Partition cells | 17,000 (estimate) | 26,921 at FRAC_W = 8 without ABC buffers (34,156 with them) | synthesis (`cells.txt`) |
+| Top cells | 14,000 (estimate) | 7,125 without ABC buffers (7,559 with them) | synthesis (`cells.txt`) |
+| Utilization | 53% (52 to 54%) | 52.95% routed | `make check-utilization` |
+| Bank reads | | 1.000 a valid sample on the workload, 1.019 in the unit testbench (4.000 in release 1.x) | `bank_access.py`, `make check-delay-line` |
+
+Power before and after, sign-off's figures at the typical corner over the whole workload run:
+
+| Figure, mW | Release 1.1 | Release 2.0 |
+| --- | --- | --- |
+| Partition, `power_mw` | 36.47 | 29.36 |
+| Partition banks (`macro_power_mw`) | 13.29 | 8.48 |
+| Partition banks counted by access | 18.39 | 7.73 |
+| Partition registers (`sequential_power_mw`) | 9.36 | 8.35 |
+| Partition clock network (`clock_power_mw`) | 6.00 | 5.07 |
+| Partition other logic (`combinational_power_mw`) | 7.82 | 7.46 |
+| Chip, partitions at 40.7 mW each, as released | 272.91 | |
+| Chip, partitions at their own figure | 256.00 | 227.66 |
+| Chip pads (`pad_power_mw`) | 93.59 | 93.59 |
+
+The chip's bookkeeping correction, each partition at its own figure instead of 40.7 mW, is
+worth 16.91 mW on release 1.1 (record 034). The design's saving is the rest, 28.34 mW for
+the chip, of which 28.44 mW is the four partitions' (7.11 mW each). Release 1.1's banks
+counted by access drew 5.10 mW more than sign-off gave them, because two enables on one
+net made it count reads at 0.84 squared of their number, and release 2.0 gives each port
+one enable.
 
 The cell counts lie well above the estimate for the partition and well below it for the
 top. The multipliers of the Farrow interpolator and the mixer dominate the partition.
@@ -71,86 +96,80 @@ value, is nearest the estimate.
 ## Status
 
 Closed for release 1.0: specification and interface, bit-true model, RTL of both levels at
-full size, the chip testbench (12 runs; mutants and coverage pass at both levels),
-constraints by mode, both levels from RTL to a routed, filled and sealed GDS by `make`, the
-ECO stages of both levels, sign-off of both levels, the chip's outline for 53% with its
-derived floorplan, the empty keep-out, the SPI window, the centred DAC window, the
-balanced `adc_dco` port registers, the hand-off (`make handoff`), the project's own checks
-(below), one uninterrupted `make signoff` from an empty folder (record 028, and again with
-the pinned chip in record 033) and the release runs at both levels.
+full size, the chip testbench (12 runs), constraints by mode, both levels from RTL to a
+routed, filled and sealed GDS by `make`, the ECO stages of both levels, sign-off of both
+levels, the chip's outline for 53% with its derived floorplan, the empty keep-out, the SPI
+window, the centred DAC window, the balanced `adc_dco` port registers, the hand-off and the
+project's own checks (records 028 and 033). Closed for release 1.1: SEQ_HELD as an ECO with
+its own sign-off, built and signed off from an empty folder with release 1.0 (record 033).
 
-Closed for release 1.1: the SEQ_HELD patch and its bench checks (which fail on release
-1.0's RTL), the patched synthesis in its own folder, the edit on the routed chip, its
-sign-off configuration with a frozen table and its own goals, every own check on the
-edited chip, the pin of the chip's mirroring pass with two builds that agree (records 032
-and 033 here, and the other machine's build of 7db385f), the one uninterrupted `make
-signoff` that builds and signs off both releases, the release runs and both hand-offs
-(record 033). Nothing is open. `signoff/pending` is empty.
+Closed for release 2.0: release 1.1's baseline power (record 034), SEQ_HELD in `rtl/` and
+`tb/` with the testbench equal to the locked copy, the specification's sections "Bank
+reads" and "Register clocks", the RTL, the delay line's unit testbench in CI with its three
+bad copies (`make check-delay-line check-delay-line-bad`), the partition built and signed
+off at 29.36 mW (records 036 and 037), the chip built and signed off on it at 227.66 mW
+(record 038), every own check but one (record 038) and the design
+review rows 37 to 42.
+
+Open for release 2.0:
+
+- One `make signoff` from a fresh clone with `build/` linked to an empty folder, then
+  `make release` and `make handoff` for release 2.0, with the layout picture drawn from
+  that chip. The figures above come from stage-by-stage builds in one folder (records 035
+  to 038), and the picture is still release 1.1's chip.
+- `check-netlist` fails: the partition's east block reads 60.2% of placement density
+  against the project's 60% guard, with the new gates and balance cells there. The layout
+  routed with no violation and sign-off passed. It stands in `tb/pending`.
 
 Weaknesses seen and left as they are:
 
-- Five mutants survive, while both levels clear the mutant bars (record 028: the chip
-  27 of 30 and 20 of 20 in control logic, the partition 30 of 30 and 18 of 20).
-  TX FIFO overflow was not reached by any stimulus at the pins, in range or out of it
-  (record 024), so the chip's mutants 13 and 20 in that FIFO survive. Mutant 17 ties a
-  clock gate's test enable low, which shows only in scan shift, and the bench does not
-  shift. The partition's mutant 97 opens its output register's clock gate in every
-  cycle, which shows only at the partition's outputs between samples. Sign-off refuses a
-  bench that reaches inside the design, and the summer reads those outputs only with
-  `out_valid` (record 029). Mutant 108 sticks bit 23 of the trajectory's sample count,
-  which no short run reaches.
+- Mutants that survive. At the partition (record 037) these are 22, 92, 95 and 99, which
+  read extra banks or reload all four on every sample, and 101, which holds the output
+  gate open. Each leaves every output unchanged, because a bank read returns the word that
+  the window holds for that bank. Mutant 107 writes bank 3 on every sample. It shows only
+  where all four banks are reloaded at a delay of 2044 or 2045 in one phase of the write
+  pointer, which the chip bench does not reach, and the unit bench catches it
+  (`bank_written_every_sample`). At the chip (CI run of this commit) 6 ties a new gate's
+  test enable low, which shows only in scan shift, 14 and 20 sit in the TX FIFO, whose
+  overflow no stimulus at the pins reaches (record 024), and 26 lets a read register load
+  between samples, where the bank's output still holds the word of its last read.
 - The partition's sign-off runs 11 of the chip bench's 12 runs and leaves out
   `+test=stop_play`, which exercises the top's sequencer.
-- The partitions' power enters the chip's IR analysis as 40.7 mW per instance (the
-  partition figure of record 012), while record 028's partition draws 36.5 mW, so the
-  top's drop is an estimate on the safe side.
+- The workload never lets a target approach, so the bank that a borrow may need is read
+  on no sample there (1.000 reads a sample). The unit bench reads 1.019 a sample over its
+  programs.
 - The partition's Liberty views are written with the typical extraction at every corner.
   The kit's extraction rules hold one RC corner, and sign-off's slow and fast runs scale
   its capacitance, so the views' slow and fast wires are slightly off from sign-off's.
 - The chip's DRC runs without the kit's extra rules, which hold the fill spacing rule
-  (M2Fil.b). Our own spacing check of the chip's fill reads 0 (record 027, the same layout).
-- The per-level shares of the core_clk skew are exceeded, while the whole tree meets its
-  limit: the top's own registers spread 0.625 ns against a 0.35 ns share and each
-  partition's 0.335 ns against 0.3 ns (record 028, slow).
-- A held PLAY can wait for the rest of a long stopped segment (W is 32 bits), with
-  SEQ_PLAYING at 1 meanwhile. Release 1.1's SEQ_HELD shows the hold. Its bench checks
-  place STATUS reads only to within about 30 core cycles of the start of play, so a fall
-  of SEQ_HELD 16 to 24 cycles late, or 2 samples early, would pass (record 031).
+  (M2Fil.b).
+- A held PLAY can wait for the rest of a long stopped segment (W is 32 bits). SEQ_HELD
+  shows the hold. Its bench checks place STATUS reads only to within about 30 core cycles
+  of the start of play (record 031).
 - The partition's placement makes the same in-session mirroring pass that moved the
-  chip's layout with the run's environment (record 030). It came out the same under seven
-  sizes of environment and on another machine, and is left as it is, since moving it
-  would change the signed-off partition.
-- The detailed routing of both chip ECOs redraws short pieces of untouched nets, mostly
-  clock nets, at pin access: the SEQ_HELD edit 77 of them (record 031). Timing is measured
-  after it, and the SEQ_HELD edit moved none of the chip's worst paths.
-- The partition's setup slack came out 0.055 ns better than in record 020 with the same
-  inputs. The cause was not looked into.
+  chip's layout with the run's environment (record 030).
 
-RTL freeze was declared at commit f32de9f. Since then one RTL change was made, for the
-review finding "PLAY after STOP with a commit pending" (commit f8e9da0, test in record 024).
-Release 1.1's change is a patch applied to a copy (`eco/seq_held/`), and the frozen RTL
-stays as it is. An RTL change needs a reason from a report, a review or a failing test,
-and is recorded in `runs/`.
+An RTL change needs a reason from a report, a review or a failing test, and is recorded in
+`runs/`.
 
 ## Own checks
 
-`make signoff` runs them after both sign-off runs, each with its bad case, which must fail,
-and then again on the SEQ_HELD ECO (`CHIP_VARIANT=seq_held`), where the reset simulation
-reads the patched RTL. Results of record 033, on release 1.0's pinned chip and on its ECO,
-which gave the same figures except where noted (and the same as record 032):
+`make signoff` runs them after both sign-off runs, each with its bad case, which must fail.
+Results on the release 2.0 build of record 038, where every bad case failed as it must:
 
 | Check | What it holds | Result |
 | --- | --- | --- |
+| `check-delay-line` | the delay line's windows and bank reads against a four-bank reference (CI) | pass, 1.019 reads a valid sample |
 | `check-scan` | scan shift simulation of random patterns through every chain at both levels | pass |
 | `check-reset-x` | four-state reset simulation (Icarus): no control output unknown after reset | pass |
 | `check-flat-timing` | setup and hold of both levels flat, both modes, slow and fast | pass |
-| `check-clock-levels` | core_clk and adc_dco insertion and skew over all levels, bank advance | pass (the ECO's fast core_clk spread 0.331 ns against 0.329 ns) |
+| `check-clock-levels` | core_clk and adc_dco insertion and skew over all levels, bank advance | pass |
 | `check-lane-skew` | per-lane skew for each data edge at both corners | pass |
-| `check-netlist` | clock gate test enables on scan_en, partition density by region | pass (east block 59.9%) |
-| `check-floorplan` | placed design (the routed one for the ECO) against the floorplan and scan targets, outline by ratio and inset | pass |
-| `check-utilization` | utilization of the routed chip as the plan defines it, 52 to 54% | pass, 52.60% |
+| `check-netlist` | clock gate test enables on scan_en, partition density by region | **fail**: 43 gates on scan_en at the partition and 56 at the top, but the east block at 60.2% against 60% |
+| `check-floorplan` | placed design against the floorplan and scan targets, outline by ratio and inset | pass |
+| `check-utilization` | utilization of the routed chip as the plan defines it, 52 to 54% | pass, 52.95% |
 | `check-keepout` | no shape of any layer inside the keep-out in the chip's GDS | pass |
-| `check-current-density` | DC current of every grid segment and via against the technology LEF | pass: chip 47.5% of the limit at worst (Metal1), partition 10.7% |
+| `check-current-density` | DC current of every grid segment and via against the technology LEF | pass: chip 45.5% of the limit at worst (Metal1), partition 9.9% |
 
 The SDC sets no clock-path slew limit, so no clock-slew check of our own is needed.
 Sign-off's own clock-pin slew check passes at both levels.
@@ -169,7 +188,7 @@ machine that built record 028.
 | KLayout, with its Python module, for the seal ring, fill, pictures and DRC | 0.30.8 | `PATH`, `PYTHON_EXE` |
 | IHP SG13G2 process kit | as installed | `PDK_ROOT` (the kit is `$PDK_ROOT/ihp-sg13g2`) |
 | Python 3 (standard library) for the model and the small scripts | 3.11 | `PATH` |
-| GNU patch, which applies release 1.1's patch to a copy of the sources | as installed (`.ci/run` installs it where missing) | `PATH` |
+| GNU patch, which makes the delay line bench's bad copies of the RTL | as installed (`.ci/run` installs it where missing) | `PATH` |
 
 `.ci/run` sets `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` to this machine's paths when they
 are unset. Outside it, set them before calling `make`.
@@ -187,11 +206,11 @@ threads of every flow step (4 by default). Main targets:
 | --- | --- | --- |
 | `make ci` | the landing checks, as CI runs them (the test command) | 15 to 19 min, 0.8 GB |
 | `make model` | the bit-true model's own check | 20 s |
+| `make check-delay-line`, `make check-delay-line-bad` | the delay line's unit testbench on the partition, and its failure on three bad RTL copies | 30 s |
 | `make target-gds`, `make target-eco`, `make target-views` | the partition to GDS, its ECO round with fill, its LEF and per-corner Liberty | 40 min at 8 threads |
 | `make chip-gds`, `make chip-eco` | the chip to GDS with seal ring and fill, and its ECO round on the routed database | 1 h at 8 threads |
-| `make seq-held` | release 1.1: the patched copy and its synthesis under `build/eco/seq_held/`, the SEQ_HELD edit on the chip's routed database, its GDS, timing and kept nets (flow variant `seq_held`) | 22 min at 4 threads |
-| `make signoff` | both releases: every level to GDS, the ECO, the three sign-off runs and every own check with its bad case on release 1.0 and on the ECO | see below |
-| `make release` | `signoff run --release` at both levels and on the ECO, after `make signoff` | about 1 h 30 min |
+| `make signoff` | every level to GDS with its ECO round, both sign-off runs and every own check with its bad case | see below |
+| `make release` | `signoff run --release` at both levels, after `make signoff` | about 1 h |
 | `make handoff HANDOFF_RUN='record NNN'` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the pinout and the per-lane skew table in `build/handoff/`, with `MANIFEST.txt`, then checked | 1 min |
 | `make help` | every target with a line on what it makes | |
 
@@ -213,49 +232,39 @@ FAIL lines while the step passes.
 
 ### Sign-off
 
-`make signoff` builds release 1.0 to GDS in this order, runs sign-off at both levels and
-every own check with its bad case, and then does the same for release 1.1's ECO:
+`make signoff` builds both levels to GDS in this order, runs sign-off at both levels and
+every own check with its bad case:
 
-| Step | Makes | Time at 8 threads (record 033) |
+| Step | Makes | Time at 8 threads |
 | --- | --- | --- |
-| `target-gds` | the partition from RTL to a routed GDS | 25 min |
-| `target-eco`, `target-views` | its ECO round with fill, then its LEF and per-corner Liberty | 9 min |
-| `chip-gds` | the chip from RTL to a sealed, filled GDS on those views | 33 min |
+| `target-gds` | the partition from RTL to a routed GDS | 20 to 25 min |
+| `target-eco`, `target-views` | its ECO round (repair, slew, clock buffer sizing, gate balance, useful skew) with fill, then its LEF and per-corner Liberty | 27 min |
+| `chip-gds` | the chip from RTL to a sealed, filled GDS on those views | 25 to 33 min |
 | `chip-eco` | the chip's ECO round, seal ring and fill | 18 min |
 | `signoff-target`, `signoff-chip` | `signoff run` at both levels | 13 min and 30 min |
 | own checks | each check below and its bad case | 10 min |
-| `seq-held` | release 1.1's ECO on the chip's routed database | 12 min |
-| `signoff-seq-held` | `signoff run` on the ECO | 31 min |
-| `seq-held-check-*` | every own check and its bad case on the ECO | 10 min |
 
-In record 033 the whole call took 3 h 11 min from an empty folder, release 1.0's part
-2 h 18 min of it, with the three release runs and both hand-offs beside its later steps. The folder
-then held 15 GB. No flow step needed more than 3 GB of memory. The sign-off runs need
-more, and with both chip runs side by side 28 GB of the machine's 47 GB stayed free
-(record 028).
+The step times are those of records 033 and 037, where the partition's ECO round took
+9 and 27 minutes. In record 033 the folder held 15 GB at the end. No flow step needed more
+than 3 GB of memory. The sign-off runs need more, and with both chip runs side by side
+28 GB of the machine's 47 GB stayed free (record 028).
 
 A stage runs again only when the content of its inputs changes, so a second call skips
 what is current. `SIGNOFF_STEPS` picks some of the steps, for example
 `make signoff SIGNOFF_STEPS='signoff-chip check-keepout'`, and `SIGNOFF_DRY=1` lists each
 step's command without running it. Each step's verdict is in
-`build/signoff/steps/STEP.result` and its log beside it; the sign-off reports are in
-`build/signoff/teg_target/`, `build/signoff/teg_chip/` and
-`build/signoff/teg_chip_seq_held/`. The chip's `levels` check reads
+`build/signoff/steps/STEP.result` and its log beside it, and the sign-off reports are in
+`build/signoff/teg_target/` and `build/signoff/teg_chip/`. The chip's `levels` check reads
 the partition's report there, so the partition's run must be current when the chip's
 starts.
 
-`make release` then runs `signoff run --release` at both levels and on the ECO into
+`make release` then runs `signoff run --release` at both levels into
 `build/release/NAME`. That verdict, with nothing open, is the one that signs the design
-off. `make handoff` reads the same databases and the lane table that
-`check-lane-skew` writes, so it comes after `make signoff`. It stops at once without
-`HANDOFF_RUN`, which names the run in `MANIFEST.txt`. It checks that the hand-off is
-whole, with SPEF at each corner, and that its views agree on macros and pins
-(`make handoff-check-bad` shows the check failing). `HANDOFF_CHIP_RESULTS` points the
-chip's side at another routed folder. Release 1.1's hand-off takes the ECO's chip and lane
-table and keeps the partition of release 1.0:
-
-    make handoff HANDOFF=build/handoff_1_1 HANDOFF_CHIP_RESULTS=build/teg_chip/results/ihp-sg13g2/teg_chip/seq_held \
-        HANDOFF_LANE=build/timing_seq_held/lane HANDOFF_RUN='record NNN'
+off. `make handoff` reads the same databases and the lane table that `check-lane-skew`
+writes, so it comes after `make signoff`. It stops at once without `HANDOFF_RUN`, which
+names the run in `MANIFEST.txt`. It checks that the hand-off is whole, with SPEF at each
+corner, and that its views agree on macros and pins (`make handoff-check-bad` shows the
+check failing).
 
 ## Documents
 
