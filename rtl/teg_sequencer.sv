@@ -100,7 +100,7 @@ module teg_sequencer #(
 
   // REFERENCE SAMPLE
   // The distance to sample c is registered, so it is stale for one cycle after c
-  // is written. Sample c has passed once the count is beyond it, modulo 2^32.
+  // is written. Sample c has passed once the count has gone beyond it.
   logic [31:0] reference;
   logic [31:0] reference_next;
   logic        reference_write;
@@ -110,6 +110,8 @@ module teg_sequencer #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic        beyond;
   logic        distance_stale;
+  logic        far;
+  logic        far_write;
   logic        passed;
 
   teg_clock_gate u_gate_reference (
@@ -129,17 +131,23 @@ module teg_sequencer #(
 
   assign distance = reference - sample_count;
 
+  // A COMMIT's W' may reach 2^32 - 1, and the sign then reads its sample as passed. Such
+  // a commit sets far, which holds passed low until the distance falls below 2^31. The
+  // sign is right from there on, and the distance falls by one a sample, so it cannot
+  // skip the point.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       beyond <= 1'b0;
       distance_stale <= 1'b1;
+      far <= 1'b0;
     end else begin
       beyond <= distance[31];
       distance_stale <= reference_write;
+      far <= reference_write ? far_write : far & distance[31];
     end
   end
 
-  assign passed = ~distance_stale & beyond;
+  assign passed = ~distance_stale & beyond & ~far;
 
   // PLAY compares the start index with the count directly, in its own cycle.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -333,6 +341,7 @@ module teg_sequencer #(
   always_comb begin
     reference_write = 1'b0;
     reference_next = commit_index;
+    far_write = 1'b0;
     if (late) begin
       reference_write = 1'b1;
       reference_next = sample_count;
@@ -341,6 +350,7 @@ module teg_sequencer #(
       reference_next = start_index;
     end else if (commit_stage) begin
       reference_write = 1'b1;
+      far_write = commit_length[31];
     end
   end
 

@@ -172,8 +172,7 @@ module teg_trajectory
 
   // COMMIT TIMING
   // Whether the next valid sample takes a commit is decided a cycle ahead, so the sample
-  // that a commit lands on sees only registered selects. The distance is taken from the
-  // current count, and a sample in this cycle moves it on by one.
+  // that a commit lands on sees only registered selects.
   logic                   commit_strobe;
   logic                   commit_now;
   logic                   commit_pending;
@@ -183,9 +182,6 @@ module teg_trajectory
   logic                   commit_reached;
   logic [INDEX_W-1:0]     commit_index;
   logic [INDEX_W-1:0]     commit_index_next;
-  logic [INDEX_W-1:0]     held_distance;
-  logic [INDEX_W-1:0]     new_distance;
-  logic [INDEX_W-1:0]     commit_distance;
   logic [INDEX_W-1:0]     sample_count;  // index of the next valid sample
   logic [INDEX_W-1:0]     sample_count_next;
   logic [FIELD_COUNT-1:0] field_written_next;
@@ -220,20 +216,11 @@ module teg_trajectory
 
   assign commit_index_next = commit_strobe ? par_data[INDEX_W-1:0] : commit_index;
 
-  // Both distances are formed before the select, so the strobe stays off the carry chain.
-  assign held_distance = sample_count - commit_index;
-  assign new_distance = sample_count - par_data[INDEX_W-1:0];
-  assign commit_distance = commit_strobe ? new_distance : held_distance;
-
-  // The commit is due once the next sample index has reached it, modulo 2^32, so a
-  // commit whose sample has already passed lands on the next sample.
-  always_comb begin
-    if (sample_valid) begin
-      commit_reached = (~commit_distance[INDEX_W-1] & ~(&commit_distance[INDEX_W-2:0])) | (&commit_distance);
-    end else begin
-      commit_reached = ~commit_distance[INDEX_W-1];
-    end
-  end
+  // The commit is due once the index of the next valid sample equals it. The sequencer
+  // issues every commit ahead of its sample, by up to 2^32 - 1 samples, and the count
+  // passes through each index on its way, so equality is exact where the sign of a
+  // difference would read an index 2^31 or more ahead as passed.
+  assign commit_reached = sample_count_next == commit_index_next;
 
   assign commit_ready_next = commit_pending_next & commit_reached;
 
