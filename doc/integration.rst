@@ -314,10 +314,11 @@ targets over SPI:
 The pin-to-pin latency at the minimum delay is then 27 ``adc_dco`` periods after every
 reset, against the specification's 36 (chip bench, record 027).
 
-The two soft resets run the same sequence from step 3. A write of 1 to CONTROL[0] gives
-the 128-cycle core reset, during which SPI accesses are refused. A write of 1 to CONTROL[1]
-gives a converter reset of 32 cycles, during which accesses are served. Configuration
-registers survive both.
+The two soft resets run the same sequence from step 3, except that the old stream's
+outputs still leave on up to four ``adc_dco`` edges before code 0 (Peregrine-TEG interface,
+section "Data stream"). A write of 1 to CONTROL[0] gives the 128-cycle core reset, during
+which SPI accesses are refused. A write of 1 to CONTROL[1] gives a converter reset of 32
+cycles, during which accesses are served. Configuration registers survive both.
 
 Scan
 ----

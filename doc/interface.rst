@@ -19,8 +19,9 @@ stream start sample n (the first is sample 0).
 The DAC receives I and Q as 12-bit two's complement words on ``dac_i`` and ``dac_q``,
 with ``dac_clk``, the inverted ``adc_dco`` delayed by about 1.3 ns. The DAC takes the
 words on the rising edge of ``dac_clk``. Output k is the echo sum for sample k. The
-chip drives code 0 on both lanes until output 0 is due, during every reset, and on a
-TX underrun.
+chip drives code 0 on both lanes until output 0 is due, during every reset (a soft reset
+from at most the fifth ``adc_dco`` edge after the CONTROL write takes effect, with outputs
+of the old stream until then), and on a TX underrun.
 
 Output k leaves the DAC pins exactly ``L_tx + k`` ``adc_dco`` periods after the stream
 start, whatever the phase between ``core_clk`` and ``adc_dco``. The pin-to-pin latency is
@@ -58,7 +59,8 @@ Port               Dir   Function
 ``spi_sck``        in    SPI clock, mode 0
 ``spi_cs_n``       in    SPI chip select, active low
 ``spi_mosi``       in    SPI data in
-``spi_miso``       out   SPI data out, 0 outside read data
+``spi_miso``       out   SPI data out, 0 outside read data and while ``spi_cs_n``
+                         is high
 ``test_mode``      in    0 in operation, 1 selects scan and bypasses generated resets
 ``scan_en``        in    0 in operation, 1 shifts the scan chains
 ``scan_in[3:0]``   in    scan chain inputs (0 in operation)
@@ -108,12 +110,14 @@ Lengths:
 - A write of 1 to CONTROL[1] starts a self-timed converter reset pulse of 32
   ``core_clk`` cycles (272 ns), which covers two periods of the slowest ``adc_dco``.
   A write of 1 to CONTROL[0] starts a core reset pulse of 128 ``core_clk`` cycles
-  (1.09 us). It is longer than the shortest gap between the CONTROL write and the next
-  SPI access (about 0.74 us at 25 MHz), so an access sent at once is refused and
-  flagged. The pulse starts within two ``core_clk`` cycles of the cycle in which the
-  CONTROL write takes effect. A chip reset is followed by the same 128-cycle core reset. A write of both
-  bits gives one 128-cycle pulse that is both resets. A converter reset written while
-  its pulse runs starts the pulse again. A core reset cannot be written while one
+  (1.09 us). It is longer than the shortest gap between the CONTROL write and the
+  request of a read on edge 15 of the next frame (about 0.74 us at 25 MHz, 100 ns with
+  ``spi_cs_n`` high and 16 edges), so a read sent at once is refused and flagged. A
+  write sent at once is performed, since its request on edge 47 comes after the pulse.
+  The pulse starts within two ``core_clk`` cycles of the cycle in which the CONTROL
+  write takes effect. A chip reset is followed by the same 128-cycle core reset. A write
+  of both bits gives one 128-cycle pulse that is both resets. A converter reset written
+  while its pulse runs starts the pulse again. A core reset cannot be written while one
   runs, because the SPI access is refused.
 
 Stream start, after every reset:
@@ -145,12 +149,17 @@ Edges       Host sends        Meaning
 ==========  ================  ==============================================
 
 Edges are counted from 0 at the first rising edge of ``spi_sck`` after ``spi_cs_n``
-falls. The chip changes ``spi_miso`` only on rising edges. Read bit 31 is driven from
-edge 23 and bit i from edge 54 - i, so the host samples bit i on edge 55 - i. A write
-takes effect once edge 47 has been seen, even if ``spi_cs_n`` rises at once. A frame
-cut short before edge 47 (write) or edge 15 (read) performs no access. Extra clocks
-are ignored. ``spi_cs_n`` must stay high for at least 100 ns between frames, and a new
-frame may start at once after a write frame.
+falls. The chip changes ``spi_miso`` on rising edges of ``spi_sck`` and when ``spi_cs_n``
+rises. Read bit 31 is driven from edge 23 and bit i from edge 54 - i, so the host samples
+bit i on edge 55 - i. A read is requested on edge 15 and a write on edge 47, and a write
+is performed even if ``spi_cs_n`` rises at once after that edge. A frame cut short before
+edge 47 (write) or edge 15 (read) performs no access. Extra clocks are ignored.
+``spi_cs_n`` must stay high for at least 100 ns between frames, and a new frame may start
+at once after a write frame.
+
+An access takes effect 3 to 5 ``core_clk`` cycles after its request edge (edge 15 or 47).
+Where that window overlaps the window in which a sample counts (see SAMPLE_INDEX), the
+order of the access and the sample is free.
 
 An access during a core reset is refused. A write is dropped, a read returns 0, and
 STATUS.SPI_REFUSED is set. During a converter reset accesses are served. During a chip
@@ -158,12 +167,16 @@ reset the SPI port is held in reset and no frame may be sent.
 
 Every access is performed in ``core_clk``, which must run. An access sent while it is
 stopped is performed once it runs again, and a read whose data bits leave before that
-returns 0.
+returns 0. Only one access may be sent while ``core_clk`` is stopped. A second one is
+lost together with the first.
 
 Reads of unused addresses return 0, and writes to them or to read-only registers are
-ignored. A write of RX_OFFSET or SUM_SHIFT takes effect within a few samples of the
-access. The exact sample is not defined, and a host that needs a clean change stops the
-targets or uses a soft reset.
+ignored. A write of RX_OFFSET or SUM_SHIFT applies to I and Q together from one sample
+on. Samples whose ``adc_dco`` write edge comes more than 16 ``core_clk`` cycles before
+edge 47 of the write frame keep the old value, and samples written more than 3 cycles
+after it take the new one. SUM_SHIFT acts at the summer, so it can reach samples written
+before the access. Within that span the sample is not defined, and a host that needs a
+clean change stops the targets or uses a soft reset.
 
 Registers
 ---------
@@ -177,14 +190,16 @@ Addr    Name             Access  Reset        Content
 0x001   CONTROL          W       \-           [0] core reset, [1] converter reset,
                                               reads 0
 0x002   STATUS           RO/W1C  0            sticky flags and live state, below
-0x003   OVR_COUNT        RO/W    0            [15:0] I and [31:16] Q overrange samples,
-                                              each saturating at 0xFFFF. Any write
-                                              clears both
+0x003   OVR_COUNT        RO/W    0            [15:0] I and [31:16] Q overrange samples
+                                              passed to the targets, each saturating
+                                              at 0xFFFF. Any write clears both
 0x004   RX_OFFSET        RW      0            [15:0] I and [31:16] Q DC offset,
                                               two's complement, in 16-bit sample units
 0x005   SUM_SHIFT        RW      0            [2:0] summer shift, 0 to 6 (7 acts as 6)
 0x006   SAMPLE_INDEX     RO      0            samples passed to the targets since the
-                                              stream start, modulo 2^32
+                                              stream start, modulo 2^32. Sample k
+                                              counts from 4 to 6 ``core_clk`` cycles
+                                              after the ``adc_dco`` edge that writes it
 0x010   SEQ_CONTROL      RW/W    0            [0] PLAY, [1] STOP, [2] ARM (write 1,
                                               read 0), [4] PLAY_TABLE (RW)
 0x011   SEQ_START        RW      0            sample index at which play starts
@@ -200,7 +215,8 @@ STATUS bits. Sticky bits are set by the event and cleared by writing 1 to them.
 =======  =================  ======  ==============================================
 Bit      Name               Kind    Set when
 =======  =================  ======  ==============================================
-0        I_OVR              sticky  a captured I word had its overrange bit set
+0        I_OVR              sticky  a sample passed to the targets had its I
+                                    overrange bit set
 1        Q_OVR              sticky  the same for Q
 2        RX_OVERFLOW        sticky  the RX FIFO was full when a word arrived
 3        TX_UNDERRUN        sticky  the TX FIFO was empty when an output was due
@@ -211,7 +227,8 @@ Bit      Name               Kind    Set when
 8        LATE_START         sticky  PLAY came after the stream passed SEQ_START
 12..15   HAZARD[3:0]        sticky  target t output a sample with a clamped or
                                     saturated delay
-16       STREAM_RUNNING     live    the stream has started and no reset is active
+16       STREAM_RUNNING     live    SAMPLE_INDEX has counted sample 0 and no reset
+                                    has taken effect since
 17       SEQ_PLAYING        live    the sequencer is playing
 18       SEQ_TABLE          live    the table being played (or last played)
 19       SEQ_ARMED          live    the other table is armed for a swap
@@ -243,6 +260,8 @@ Bits       Field       Meaning
                        (COMMIT), the entry to continue at in [7:0] (JUMP)
 =========  ==========  ====================================================
 
+Bits that an entry's opcode or field does not use are ignored.
+
 Target fields (formats in the specification's "Trajectory" section):
 
 =====  ===========  ================================================
@@ -261,14 +280,16 @@ Code   Field        Value
 
 Reset values of a target: delay 2.0 samples, phase 0, all rates 0, gain 0, disabled.
 
-Play. A write of PLAY starts the table PLAY_TABLE at entry 0 (PLAY while playing is
-ignored, STOP wins over PLAY in the same write, and an ARM in the same write as PLAY
-is ignored). The sequencer counts as playing from the PLAY write on. Play normally
-starts in the cycle of that write. It is held instead while a commit issued before a
-STOP is still outstanding (see "Held PLAY" below). At the start the sequencer takes
-SEQ_START as its reference sample index c and waits until the stream has passed sample
-c. If the stream had already passed it when play starts, c is SAMPLE_INDEX at the start
-and LATE_START is set. The sequencer then executes entries:
+Play. A write of PLAY starts, at entry 0, the table that PLAY_TABLE selects after that
+write (PLAY while playing is ignored, STOP wins over PLAY in the same write, and an ARM in
+the same write as PLAY is ignored). The sequencer counts as playing from the PLAY write
+on. Play normally starts in the cycle of that write. It is held instead while a commit
+issued before a STOP is still outstanding (see "Held PLAY" below). At the start the
+sequencer takes SEQ_START as its reference sample index c and waits until the stream has
+passed sample c. If the stream had already passed it when play starts, c is SAMPLE_INDEX
+at the start and LATE_START is set. SEQ_START counts as passed when
+SEQ_START - SAMPLE_INDEX, modulo 2^32, is 2^31 or more. The sequencer then executes
+entries:
 
 - SET writes the value to the field of each masked target. The write is held in the
   target until its next commit.

@@ -302,7 +302,7 @@ Carry selects                      Next step
 whole part + 1                     0 when 2 <= whole part <= 2044, else 1
 whole part                         1
 whole part - 1                     2 when 3 <= whole part <= 2045, else 1
-saturation, or hold already set   1
+saturation, or hold already set    1
 =================================  ======================================================
 
 The carry selects one of the three, so the capture decision is one multiplexer behind the
@@ -526,7 +526,8 @@ From               To              Scheme
                                    and data qualified by it
 ``core_clk``       ``spi_sck``     acknowledge toggle, held read data qualified by it
 ``core_clk``       ``adc_dco``     stream-go, one bit through ``teg_sync``
-``adc_dco``        ``core_clk``    TX underrun and overflow, sticky bits through ``teg_sync``
+``adc_dco``        ``core_clk``    RX overflow and TX underrun, sticky bits through
+                                   ``teg_sync``
 ``rst_n``          ``core_clk``,   ``teg_reset_sync``, asynchronous assertion and synchronous
                    ``adc_dco``     release
 =================  ==============  ===========================================================
@@ -710,10 +711,9 @@ up to four core cycles (34 ns) later. Phases 1 and 2 drop words for at least 64 
 (544 ns), so no old word can be taken as a sample of the new stream. A single 32-cycle
 phase (272 ns) would not cover the late case.
 
-The core reset pulse is 128 cycles (1.09 us). A host at 25 MHz needs at least 0.74 us
-from the end of the CONTROL write to the request of its next frame (100 ns with
-``spi_cs_n`` high and 16 edges), so a frame sent at once always meets the pulse and is
-refused. A shorter pulse would leave the refusal unreachable.
+The core reset pulse is 128 cycles (1.09 us), so that a read sent at once after the
+CONTROL write meets it and is refused (Peregrine-TEG interface, section "Resets"). A
+shorter pulse would leave the refusal unreachable.
 
 The 64 cycles also cover the rest:
 
@@ -757,10 +757,11 @@ address and data and toggles the request. ``teg_regs`` synchronises the toggle i
 ``teg_spi`` synchronises the acknowledge on ``spi_sck`` and loads the read data into the
 shift register on edge 23.
 
-At 25 MHz the request reaches ``core_clk`` within 3 cycles of edge 15 and the acknowledge
-toggles within 2 more, 42.5 ns after edge 15 in all. The two flops on ``spi_sck`` see it by
-edge 19 at the latest, which leaves four edges spare. A write's held data stay untouched
-until edge 47 of the next write frame, at least 1.9 us later.
+The acknowledge toggles on the ``core_clk`` edge on which the access takes effect, at
+most 5 cycles (42.5 ns) after edge 15 (Peregrine-TEG interface, section "SPI port"). At
+25 MHz the two flops on ``spi_sck`` see it by edge 19 at the latest, which leaves four
+edges spare. A write's held data stay untouched until edge 47 of the next write frame, at
+least 1.9 us later.
 
 Sequencer
 ~~~~~~~~~
