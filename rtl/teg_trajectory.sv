@@ -182,6 +182,9 @@ module teg_trajectory
   logic                   commit_reached;
   logic [INDEX_W-1:0]     commit_index;
   logic [INDEX_W-1:0]     commit_index_next;
+  logic [INDEX_W-1:0]     held_distance;
+  logic [INDEX_W-1:0]     new_distance;
+  logic [INDEX_W-1:0]     commit_distance;
   logic [INDEX_W-1:0]     sample_count;  // index of the next valid sample
   logic [INDEX_W-1:0]     sample_count_next;
   logic [FIELD_COUNT-1:0] field_written_next;
@@ -216,11 +219,17 @@ module teg_trajectory
 
   assign commit_index_next = commit_strobe ? par_data[INDEX_W-1:0] : commit_index;
 
-  // The commit is due once the index of the next valid sample equals it. The sequencer
-  // issues every commit ahead of its sample, by up to 2^32 - 1 samples, and the count
-  // passes through each index on its way, so equality is exact where the sign of a
-  // difference would read an index 2^31 or more ahead as passed.
-  assign commit_reached = sample_count_next == commit_index_next;
+  // Both distances are formed before the select, so the strobe stays off the carry chain.
+  assign held_distance = sample_count - commit_index;
+  assign new_distance = sample_count - par_data[INDEX_W-1:0];
+  assign commit_distance = commit_strobe ? new_distance : held_distance;
+
+  // The commit is due once the index of the next valid sample equals it, so the distance
+  // is -1 with a sample in this cycle and 0 without. The sequencer issues every commit
+  // ahead of its sample, by up to 2^32 - 1 samples, and the count passes through each
+  // index on its way, so equality is exact where the sign of the distance would read an
+  // index 2^31 or more ahead as passed. The count's own increment stays out of the compare.
+  assign commit_reached = sample_valid ? &commit_distance : ~|commit_distance;
 
   assign commit_ready_next = commit_pending_next & commit_reached;
 
