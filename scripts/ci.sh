@@ -26,6 +26,7 @@ function_checks() {
     step model make --no-print-directory model
     step reset_x make --no-print-directory check-reset-x check-reset-x-bad
     step delay_line make --no-print-directory check-delay-line check-delay-line-bad
+    step commit_wait make --no-print-directory check-commit-wait check-commit-wait-bad
     step target_function signoff run signoff/teg_target.toml --only lock,design,bench,mutants,coverage \
         --out $out/target_function -j 4
     step chip_function signoff run signoff/teg_chip.toml --only lock,design,bench,mutants,coverage \
