@@ -106,7 +106,8 @@ Port                  Dir  Width  Edge    Function
 ``par_sel``           in   1      east    this target is addressed
 ``par_wr``            in   1      east    write ``par_data`` to shadow field ``par_field``
 ``par_field``         in   4      east    field code as in the table entry
-``par_data``          in   48     east    field value, or commit index in bits 31:0
+``par_data``          in   48     east    field value, or commit index in bits 31:0 and in
+                                          bit 32 a mark for an index 2^31 or more ahead
 ``par_commit``        in   1      east    commit at the sample index on ``par_data[31:0]``
 ``out_valid``         out  1      east    output valid
 ``out_i``, ``out_q``  out  16     east    output sample, read with ``out_valid``
@@ -779,7 +780,7 @@ The sequencer takes at most two core cycles per entry:
   masked target. The partition stores the value in its shadow field and marks the field.
 - COMMIT computes c' = c + W' (modulo 2^32) and raises ``par_commit`` with c' on
   ``par_data[31:0]`` and ``par_sel`` on every masked target. It then waits until its own
-  count (below) has passed sample c', and c' becomes c.
+  count (below) has passed sample c', and c' becomes c. W' runs up to 2^32 - 1.
 - JUMP and END change the entry address and, for END, swap or stop.
 
 A commit thus travels to the partitions ahead of time with its sample index. Each partition
@@ -802,6 +803,17 @@ most one sample enters per core cycle, so sample c + W' arrives no earlier than 
 2 * E + 16, whatever the phase between the clocks. The bit-true model therefore predicts
 every commit exactly. A partition that found a commit index already passed would take it on
 its next sample, but the rule above never lets that happen.
+
+Both ends decide from the sign of a 32-bit distance, which is right while the commit's
+sample lies less than 2^31 samples ahead. W' runs up to 2^32 - 1, so a COMMIT whose W' is
+2^31 or more is marked at both ends. In the sequencer the mark (``far``) holds back the
+decision that sample c has passed until c less the count falls below 2^31. The sequencer
+sends the mark on ``par_data[32]`` with ``par_commit``, and in the partition it holds the
+commit back for as long as the sign reads the index as reached. The count moves by one a
+sample, so it cannot skip the point at which the sign turns right, and the mark clears
+there. Every W from 0 to 2^32 - 1 thus waits exactly W' samples, in the sequencer, in a held
+PLAY (below) and in the partitions. The late-start decision on SEQ_START keeps the sign
+alone (Peregrine-TEG interface, section "Sequencer").
 
 A STOP can leave an issued commit pending in the partitions, because the commit travels
 ahead of its sample. The sequencer therefore keeps one flag, ``commit_outstanding``, set

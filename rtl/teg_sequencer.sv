@@ -450,7 +450,7 @@ module teg_sequencer #(
       par_field <= '0;
       par_data <= '0;
     end else if (commit_stage) begin
-      par_data <= {16'd0, commit_index};
+      par_data <= {15'd0, far_write, commit_index};
     end else begin
       par_field <= field;
       par_data <= value;

@@ -172,7 +172,8 @@ module teg_trajectory
 
   // COMMIT TIMING
   // Whether the next valid sample takes a commit is decided a cycle ahead, so the sample
-  // that a commit lands on sees only registered selects.
+  // that a commit lands on sees only registered selects. The distance is taken from the
+  // current count, and a sample in this cycle moves it on by one.
   logic                   commit_strobe;
   logic                   commit_now;
   logic                   commit_pending;
@@ -180,6 +181,9 @@ module teg_trajectory
   logic                   commit_ready;
   logic                   commit_ready_next;
   logic                   commit_reached;
+  logic                   commit_far;  // the pending commit lies 2^31 or more ahead
+  logic                   commit_far_held;
+  logic                   commit_far_next;
   logic [INDEX_W-1:0]     commit_index;
   logic [INDEX_W-1:0]     commit_index_next;
   logic [INDEX_W-1:0]     held_distance;
@@ -224,14 +228,24 @@ module teg_trajectory
   assign new_distance = sample_count - par_data[INDEX_W-1:0];
   assign commit_distance = commit_strobe ? new_distance : held_distance;
 
-  // The commit is due once the index of the next valid sample equals it, so the distance
-  // is -1 with a sample in this cycle and 0 without. The sequencer issues every commit
-  // ahead of its sample, by up to 2^32 - 1 samples, and the count passes through each
-  // index on its way, so equality is exact where the sign of the distance would read an
-  // index 2^31 or more ahead as passed. The count's own increment stays out of the compare.
-  assign commit_reached = sample_valid ? &commit_distance : ~|commit_distance;
+  // The commit is due once the next sample index has reached it, modulo 2^32, so a
+  // commit whose sample has already passed lands on the next sample.
+  always_comb begin
+    if (sample_valid) begin
+      commit_reached = (~commit_distance[INDEX_W-1] & ~(&commit_distance[INDEX_W-2:0])) | (&commit_distance);
+    end else begin
+      commit_reached = ~commit_distance[INDEX_W-1];
+    end
+  end
 
-  assign commit_ready_next = commit_pending_next & commit_reached;
+  // A commit index 2^31 or more samples ahead reads as reached by the sign. The sequencer
+  // marks such a commit on par_data[32], and the mark holds it back for as long as the
+  // sign reads reached. The count moves by one a sample, so the sign turns right exactly
+  // when the index comes within 2^31 and the mark clears.
+  assign commit_far_held = commit_strobe ? par_data[INDEX_W] : commit_far;
+  assign commit_far_next = commit_far_held & commit_reached & ~flush;
+
+  assign commit_ready_next = commit_pending_next & commit_reached & ~commit_far_held;
 
   // Marks set by a write in the commit's own cycle belong to the next commit.
   always_comb begin
@@ -278,11 +292,13 @@ module teg_trajectory
     if (!rst_n) begin
       commit_pending <= 1'b0;
       commit_ready <= 1'b0;
+      commit_far <= 1'b0;
       field_written <= '0;
       load_select <= '0;
     end else begin
       commit_pending <= commit_pending_next;
       commit_ready <= commit_ready_next;
+      commit_far <= commit_far_next;
       field_written <= field_written_next;
       load_select <= field_written_next & {FIELD_COUNT{commit_ready_next}};
     end
