@@ -1,8 +1,3 @@
-source /opt/signoff/sdc.tcl
-if {![info exists ::clock_tree_built]} {
-    set ::clock_tree_built 0
-}
-
 # MODE
 # In operation the clock muxes pass the converter and SPI clocks, the generated resets
 # are in use and the chains are still. The tester holds the scan inputs low.
@@ -28,29 +23,13 @@ create_generated_clock -name dac_clk -source [get_ports adc_dco] -divide_by 1 -i
 set_clock_uncertainty -setup 0.3 [get_clocks dac_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks dac_clk]
 
-# TREE MODEL
-# Until the tree is built the lanes would be timed against ideal clocks, whose slack
-# only the tree can give. The lane registers carry the target insertion, 1.7 ns beyond a
-# lane pad's slow fall of about 0.9 ns. dac_clk carries its forwarded path at the slow
-# corner: the same 2.6 ns to the launch column, 0.6 ns more for the adc_dco pad's slow
-# fall, the fixed 1.2 ns and the 4.2 ns that a 30 mA pad takes into 10 pF.
-if {!$::clock_tree_built} {
-    set lane_registers [get_cells {u_rx.captured* u_tx.dac_i* u_tx.dac_q*}]
-    set_clock_latency 2.6 [get_pins -of_objects $lane_registers -filter "name == CLK"]
-    set_clock_latency -source 8.6 [get_clocks dac_clk]
-}
-
 # SPI_SCK
 create_clock -name spi_sck -period 40.0 [get_ports spi_sck]
 set_clock_uncertainty -setup 1.0 [get_clocks spi_sck]
 set_clock_uncertainty -hold 0.05 [get_clocks spi_sck]
 
-# Until the tree is built the SPI registers carry the pad, the clock mux and the delay
-# that the tree adds behind it, 2.1 ns at the slow corner. Without it the 2 ns input
-# window below would read short against an ideal clock.
-if {!$::clock_tree_built} {
-    set_clock_latency 2.1 [get_pins -of_objects [get_cells u_spi.*] -filter "name == CLK"]
-}
+# The constraints describe the built chip, whose trees give every clock its latency.
+set_propagated_clock [all_clocks]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -1,8 +1,3 @@
-source /opt/signoff/sdc.tcl
-if {![info exists ::clock_tree_built]} {
-    set ::clock_tree_built 0
-}
-
 # MODE
 # In scan shift the clock muxes drive the adc_dco and spi_sck trees from the core_clk pad,
 # every generated reset is replaced by rst_n, and the tester holds rst_n high.
@@ -21,6 +16,9 @@ create_generated_clock -name dac_clk -source [get_ports core_clk] -divide_by 1 -
     [get_ports dac_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks dac_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks dac_clk]
+
+# The constraints describe the built chip, whose trees give every clock its latency.
+set_propagated_clock [all_clocks]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -1,7 +1,4 @@
 source /opt/signoff/sdc.tcl
-if {![info exists ::clock_tree_built]} {
-    set ::clock_tree_built 0
-}
 
 # CORE_CLK
 create_clock -name core_clk -period 8.5 [get_ports core_clk]
@@ -13,16 +10,6 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-
-# BANK CLOCKS
-# The banks are clocked about 0.5 ns ahead of the registers by a branch of their own, which
-# the read path and the bank input hold times rely on. Until the tree is built the advance is
-# set on their clock pins, so that placement repair works to the same budget.
-if {!$::clock_tree_built} {
-    set banks [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"]
-    set_clock_latency -0.5 [get_pins -of_objects $banks -filter "name == A_CLK"]
-    set_clock_latency -0.5 [get_pins -of_objects $banks -filter "name == B_CLK"]
-}
 
 # MODE
 # test_mode is held low in operation.

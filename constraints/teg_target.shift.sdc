@@ -1,7 +1,4 @@
 source /opt/signoff/sdc.tcl
-if {![info exists ::clock_tree_built]} {
-    set ::clock_tree_built 0
-}
 
 # CORE_CLK
 # In shift every register runs from the core_clk pad at 40 ns.
@@ -14,15 +11,6 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-
-# BANK CLOCKS
-# The banks are clocked about 0.5 ns ahead of the registers in every mode. Until the tree is
-# built the advance is set on their clock pins.
-if {!$::clock_tree_built} {
-    set banks [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"]
-    set_clock_latency -0.5 [get_pins -of_objects $banks -filter "name == A_CLK"]
-    set_clock_latency -0.5 [get_pins -of_objects $banks -filter "name == B_CLK"]
-}
 
 # MODE
 # The tester holds test_mode and scan_en high while the chains shift.

@@ -85,6 +85,7 @@ level_prepare = \
 flat_session = \
 	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_CHIP=$(4)/teg_chip FLAT_TARGET=$(4)/teg_target \
 	FLAT_SDC=constraints/teg_chip.$(2).sdc FLAT_CSV=$(5).csv \
+	FLAT_CLOCK_MODEL=$(if $(filter func,$(2)),flow/teg_chip/clock_model.sdc) \
 	sta -no_init -no_splash -threads $(TIMING_THREADS) -exit $(timing_scripts)/$(1) >$(5).log 2>&1 \
 	|| grep -q '^FAIL $(6):' $(5).log \
 	|| { grep -E '^(FAIL|Error)' $(5).log || tail -5 $(5).log; echo "FAIL $(6): the $(2) $(3) session stopped"; }

@@ -14,8 +14,12 @@ TEG_CHIP_RTL ?= $(shell cd $(TEG_ROOT) && $(PYTHON_EXE) -c 'import json; \
   print(" ".join(f for f in chip if f not in target or f in "$(TEG_SHARED_RTL)".split()))')
 export VERILOG_FILES = $(addprefix $(TEG_ROOT)/,$(TEG_CHIP_RTL))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(TEG_ROOT)/constraints/teg_chip.func.sdc
-export TEG_CHIP_SDC = $(SDC_FILE)
+# The constraints describe the built chip. Until the tree is built the flow adds the
+# clock model, and once it is built the constraints are read again alone.
+export TEG_CHIP_SDC = $(TEG_ROOT)/constraints/teg_chip.func.sdc
+export TEG_CHIP_CLOCK_MODEL = $(TEG_CHIP_DIR)/clock_model.sdc
+export TEG_CHIP_PRELAYOUT_SDC = $(TEG_CHIP_DIR)/prelayout.sdc
+export SDC_FILE = $(TEG_CHIP_PRELAYOUT_SDC)
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 

@@ -28,9 +28,9 @@ scan_replace
 
 # scan_replace empties the exceptions that name the replaced registers, and the copy of
 # the constraints that the flow writes after this step cannot be read again. The flow
-# keeps the file itself instead, which names the registers as before.
+# keeps the file itself instead, with the clock model, which names the registers as before.
 proc ::orfs_write_sdc { output_file } {
-  file copy -force $::env(TEG_CHIP_SDC) $output_file
+  file copy -force $::env(TEG_CHIP_PRELAYOUT_SDC) $output_file
 }
 
 set scan_enable ""

@@ -4,14 +4,15 @@ CHIP_RTL ?=
 CHIP_VIEWS ?=
 CHIP_SDC ?=
 teg_chip_settings = $(if $(CHIP_RTL),TEG_CHIP_RTL='$(CHIP_RTL)') \
-	$(if $(CHIP_VIEWS),TEG_TARGET_VIEWS='$(abspath $(CHIP_VIEWS))') $(if $(CHIP_SDC),SDC_FILE='$(abspath $(CHIP_SDC))')
+	$(if $(CHIP_VIEWS),TEG_TARGET_VIEWS='$(abspath $(CHIP_VIEWS))') $(if $(CHIP_SDC),TEG_CHIP_SDC='$(abspath $(CHIP_SDC))')
 teg_chip_rtl = $(or $(CHIP_RTL),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 teg_chip_views = $(or $(CHIP_VIEWS),$(teg_target_work)/views)
 teg_chip_view_files = $(addprefix $(teg_chip_views)/,teg_target.lef teg_target_slow.lib teg_target_typ.lib teg_target_fast.lib)
 teg_chip_results = $(call orfs_results,teg_chip)
 teg_chip_sdc = constraints/teg_chip.func.sdc constraints/teg_chip.shift.sdc
 
-teg_chip_synth_inputs = $(teg_chip_rtl) $(teg_chip_view_files) $(or $(CHIP_SDC),constraints/teg_chip.func.sdc)
+teg_chip_synth_inputs = $(teg_chip_rtl) $(teg_chip_view_files) $(or $(CHIP_SDC),constraints/teg_chip.func.sdc) \
+	flow/teg_chip/prelayout.sdc flow/teg_chip/clock_model.sdc
 teg_chip_floorplan_inputs = $(addprefix flow/teg_chip/,tracks.tcl pad_ring.tcl floorplan.tcl macros.tcl rows.tcl pdn.tcl pad_straps.tcl)
 teg_chip_place_inputs = $(addprefix flow/teg_chip/,regions.tcl scan_stitch.tcl join_regions.tcl place_repair.tcl mirror.tcl)
 teg_chip_orfs_place = do-place run RUN_SCRIPT=$(ROOT)/flow/teg_chip/mirror.tcl RUN_LOG_NAME_STEM=3_6_mirror

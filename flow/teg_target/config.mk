@@ -7,11 +7,11 @@ TARGET_DIR = $(TEG_ROOT)/flow/teg_target
 TARGET_RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(TEG_ROOT)/designs/teg_target.json"))["files"]))')
 
 export VERILOG_FILES = $(addprefix $(TEG_ROOT)/,$(TARGET_RTL))
-export SDC_FILE = $(TEG_ROOT)/constraints/teg_target.func.sdc
-
-# The flow writes its own copy of the constraints after the floorplan. This is the file
-# itself, to be read again once the clock tree is built.
-export TARGET_SDC = $(SDC_FILE)
+# The constraints describe the built partition. Until the tree is built the flow adds the
+# clock model, and once it is built the constraints are read again alone.
+export TARGET_SDC = $(TEG_ROOT)/constraints/teg_target.func.sdc
+export TARGET_CLOCK_MODEL = $(TARGET_DIR)/clock_model.sdc
+export SDC_FILE = $(TARGET_DIR)/prelayout.sdc
 
 # LIBRARIES
 SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist

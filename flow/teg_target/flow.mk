@@ -6,7 +6,7 @@ teg_target_rtl = $(or $(TARGET_RTL),$(shell python3 -c 'import json; print(" ".j
 teg_target_results = $(call orfs_results,teg_target)
 teg_target_sdc = constraints/teg_target.func.sdc constraints/teg_target.shift.sdc
 
-teg_target_synth_inputs = $(teg_target_rtl) constraints/teg_target.func.sdc
+teg_target_synth_inputs = $(teg_target_rtl) constraints/teg_target.func.sdc flow/teg_target/prelayout.sdc flow/teg_target/clock_model.sdc
 teg_target_floorplan_inputs = $(addprefix flow/teg_target/,tracks.tcl pins.tcl banks.tcl rows.tcl pdn.tcl supply_pins.tcl scan_replace.tcl)
 teg_target_place_inputs = $(addprefix flow/teg_target/,scan_stitch.tcl place_repair.tcl rebuffer_chains.tcl)
 teg_target_cts_inputs = $(addprefix flow/teg_target/,clock_banks_off.tcl clock_banks.tcl clock_fanout.tcl clock_report.tcl cts_repair.tcl rebuffer_chains.tcl)

@@ -14,6 +14,9 @@ read_db $::env(VIEW_ODB)
 set ::writing_views 1
 set ::clock_tree_built [expr {[info exists ::env(VIEW_SPEF)] || [info exists ::env(VIEW_TREE)]}]
 read_sdc $::env(VIEW_SDC)
+if {!$::clock_tree_built} {
+    source [file join [file dirname [info script]] clock_model.sdc]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(VIEW_SPEF)]} {
     read_spef $::env(VIEW_SPEF)

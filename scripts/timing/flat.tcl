@@ -70,8 +70,8 @@ proc level_source {folder} {
     return [level_note $folder source.txt]
 }
 
-# Clocks are propagated once both levels have their trees. Before that the constraints
-# model the tree with ideal clocks.
+# Clocks are propagated once both levels have their trees. Before that the flow's clock
+# model stands for the tree, on ideal clocks.
 proc trees_built {chip target} {
     return [expr {[level_note $chip tree.txt] && [level_note $target tree.txt]}]
 }
@@ -88,5 +88,10 @@ proc read_mode {sdc tree} {
     }
     if {$tree} {
         set_propagated_clock [all_clocks]
+    } else {
+        unset_propagated_clock [all_clocks]
+        if {$::env(FLAT_CLOCK_MODEL) ne ""} {
+            source $::env(FLAT_CLOCK_MODEL)
+        }
     }
 }
