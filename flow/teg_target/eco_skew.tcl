@@ -22,6 +22,13 @@ remove_fillers
 # capacitance are repaired again here, where the repaired layout's wiring is extracted.
 repair_design -slew_margin 10 -cap_margin 10
 
+# SETUP ON EXTRACTED WIRING
+# The repair round times the nets that it rewires on estimates. Once routed, one address
+# path to bank 0 lost 0.18 ns on an xnor2_1 (one size only) driving 156 fF, and the useful
+# skew below leaves bank endpoints alone, so setup is repaired here on the extracted wiring,
+# buffers included.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+
 # CLOCK SLEW
 # Sign-off holds every clock pin to 150 ps at the typical corner, which this session does not
 # load. The buf_4 leaf with the longest nets gave 0.248 ns at the slow corner and 152 ps at
