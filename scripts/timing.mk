@@ -53,7 +53,7 @@ check-lane-skew-bad: ## the lane check fails on a chip with one ADC bit delayed
 	    || { tail $(lane_bad)/make.log; exit 1; }
 	@if ( $(call lane_run,$(lane_bad)/teg_chip.odb,$(lane_bad)) ) >$(lane_bad)/check.log 2>&1; then \
 	    cat $(lane_bad)/check.log; echo "FAIL check-lane-skew-bad: the check passed"; exit 1; \
-	elif ! grep -q '^FAIL check-lane-skew: slow adc_q .* spread' $(lane_bad)/check.log; then \
+	elif ! grep -q '^FAIL check-lane-skew: slow adc_q: spread' $(lane_bad)/check.log; then \
 	    cat $(lane_bad)/check.log; echo "FAIL check-lane-skew-bad: the check failed, but not on adc_q"; exit 1; \
 	fi
 	@grep '^FAIL' $(lane_bad)/check.log

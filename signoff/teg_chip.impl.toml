@@ -120,6 +120,6 @@ reason = "spi_sck runs only inside frames and the host waits 1 us after rst_n ri
 
 [[crossing]]
 scheme = "other"
-from = ["u_rx.captured[25]", "scan_lockup_adc_to_core"]
+from = ["u_rx.captured[24]", "scan_lockup_adc_to_core"]
 to = ["u_target2.scan_in", "u_target3.scan_in"]
 reason = "scan links into partitions 2 and 3, which carry data only in shift, where one clock drives both ends; in func scan_en holds the partitions' first scan flops on their functional input"

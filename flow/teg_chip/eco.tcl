@@ -119,6 +119,9 @@ puts "ECO fill cells removed: $fill_removed"
 # and sizing need it started on a routed database.
 global_route -start_incremental
 
+# The lane gates come once incremental routing has started, so that their nets are routed.
+source $::env(TEG_CHIP_DIR)/lane_balance.tcl
+
 # SLEW AND CAPACITANCE
 # Repaired only where a pin other than a pad's exceeds its limit. The output pads drive
 # board loads that sign-off allows above their Liberty limits. On the routed chip of record
@@ -274,6 +277,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -drou
 detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rules again, so repair and route up to three times.
+# Diodes may join the DAC lanes' nets, which are kept from the timing repair. Each launch
+# register's net now ends at a small inverter beside its pad, which leaves the long wire
+# over the antenna ratio on some bits.
+unset_dont_touch [concat $dac_nets [lmap net $::lane_nets { get_nets [$net getName] }]]
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp
     detailed_route {*}$route_args
@@ -286,6 +293,9 @@ foreach net $nets {
     }
 }
 puts "ECO changed nets left without wires: $unrouted"
+if {$unrouted} {
+    utl::error FLW 975 "$unrouted changed nets have no wires after routing"
+}
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

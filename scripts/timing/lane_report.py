@@ -42,31 +42,38 @@ corners = [corner for corner in ("slow", "fast") if corner in sources]
 if corners != ["slow", "fast"]:
     failures.append(f"corners found: {corners or 'none'}, both slow and fast needed")
 
-# SPREAD BY LANE AND DATA EDGE
+# SPREAD BY LANE
+# The limit holds for each lane over all its bits and both data edges. The figures for each
+# data edge alone are kept for the board designer.
 results = []
 for corner in corners:
     for lane, bits in LANE_BITS.items():
+        edges = {}
         for edge in ("rise", "fall"):
             members = groups.get((corner, lane, edge), [])
             ports = {port for port, *_ in members}
             if len(ports) != bits or len(members) != bits:
                 failures.append(f"{corner} {lane} {edge}: {len(members)} bits, {bits} expected")
                 continue
-            values = [value for _, value, _, _ in members]
-            low, high = min(values), max(values)
-            spread = high - low
-            setup = min(item[2] for item in members)
-            hold = min(item[3] for item in members)
-            results.append((corner, lane, edge, bits, low, high, spread, setup, hold))
-            if spread > LIMIT_NS:
-                failures.append(f"{corner} {lane} {edge} data: spread {spread:.3f} ns over {LIMIT_NS} ns")
+            edges[edge] = members
+        if len(edges) != 2:
+            continue
+        values = {edge: [value for _, value, _, _ in members] for edge, members in edges.items()}
+        every = values["rise"] + values["fall"]
+        spread = max(every) - min(every)
+        setup = min(item[2] for members in edges.values() for item in members)
+        hold = min(item[3] for members in edges.values() for item in members)
+        results.append((corner, lane, bits, min(values["rise"]), max(values["rise"]), min(values["fall"]),
+                        max(values["fall"]), spread, setup, hold))
+        if spread > LIMIT_NS:
+            failures.append(f"{corner} {lane}: spread {spread:.3f} ns over both data edges, over {LIMIT_NS} ns")
 
-header = ("Corner", "Lane", "Data", "Bits", "Figure", "Low (ns)", "High (ns)", "Spread (ns)",
+header = ("Corner", "Lane", "Bits", "Figure", "Rising data (ns)", "Falling data (ns)", "Spread (ns)",
           "Setup slack (ns)", "Hold slack (ns)")
 lines = [header]
-for corner, lane, edge, bits, low, high, spread, setup, hold in results:
-    lines.append((corner, lane, edge, str(bits), FIGURE[lane[:3]], f"{low:.3f}", f"{high:.3f}",
-                  f"{spread:.3f}", f"{setup:.3f}", f"{hold:.3f}"))
+for corner, lane, bits, rise_low, rise_high, fall_low, fall_high, spread, setup, hold in results:
+    lines.append((corner, lane, str(bits), FIGURE[lane[:3]], f"{rise_low:.3f} to {rise_high:.3f}",
+                  f"{fall_low:.3f} to {fall_high:.3f}", f"{spread:.3f}", f"{setup:.3f}", f"{hold:.3f}"))
 widths = [max(len(line[column]) for line in lines) for column in range(len(header))]
 rule = "  ".join("=" * width for width in widths)
 table = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
@@ -78,11 +85,11 @@ with open(args.table, "w") as file:
     file.write("\n".join(table) + "\n")
 with open(args.csv, "w", newline="") as file:
     writer = csv.writer(file)
-    writer.writerow(("corner", "lane", "data_edge", "bits", "figure", "low_ns", "high_ns", "spread_ns",
-                     "setup_slack_ns", "hold_slack_ns"))
-    for corner, lane, edge, bits, low, high, spread, setup, hold in results:
-        writer.writerow((corner, lane, edge, bits, FIGURE[lane[:3]], f"{low:.3f}", f"{high:.3f}",
-                         f"{spread:.3f}", f"{setup:.3f}", f"{hold:.3f}"))
+    writer.writerow(("corner", "lane", "bits", "figure", "rising_low_ns", "rising_high_ns", "falling_low_ns",
+                     "falling_high_ns", "spread_ns", "setup_slack_ns", "hold_slack_ns"))
+    for corner, lane, bits, rise_low, rise_high, fall_low, fall_high, spread, setup, hold in results:
+        writer.writerow((corner, lane, bits, FIGURE[lane[:3]], f"{rise_low:.3f}", f"{rise_high:.3f}",
+                         f"{fall_low:.3f}", f"{fall_high:.3f}", f"{spread:.3f}", f"{setup:.3f}", f"{hold:.3f}"))
 
 for corner in corners:
     print(f"{corner}: parasitics {sources[corner]}")
@@ -91,4 +98,4 @@ if failures:
     for failure in failures:
         print(f"FAIL check-lane-skew: {failure}")
     sys.exit(1)
-print(f"PASS check-lane-skew: every lane within {LIMIT_NS} ns at both corners, for each data edge")
+print(f"PASS check-lane-skew: every lane within {LIMIT_NS} ns over both data edges at both corners")
