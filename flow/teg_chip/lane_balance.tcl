@@ -20,6 +20,9 @@ set lane_bits 0
 # leaves cells that odb made alone.
 proc lane_gate {name master} {
     set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL"} {
+        utl::error FLW 978 "lane gate $name has the name of a net"
+    }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     if {$inst eq "NULL"} {
         utl::error FLW 971 "lane gate $name could not be created"
@@ -31,7 +34,11 @@ proc lane_gate {name master} {
     return $inst
 }
 
+# A net and a cell of one name break the netlist and the parasitics that are written later.
 proc lane_net {name} {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        utl::error FLW 977 "lane net $name has the name of a cell"
+    }
     set net [odb::dbNet_create [ord::get_db_block] $name]
     lappend ::lane_nets $net
     return $net
@@ -187,7 +194,7 @@ foreach lane {dac_i dac_q} {
         }
         if {[llength $others]} {
             set branch_buffer [lane_gate lane_balance_${label}_branch sg13g2_buf_2]
-            set branch [lane_net lane_balance_${label}_branch]
+            set branch [lane_net lane_balance_${label}_link]
             foreach iterm $others {
                 set load [$iterm getInst]
                 set kept_load [$load isDoNotTouch]

@@ -10,6 +10,9 @@ if {[llength $pad_loads] == 0} {
     fail "adc_q\[4\] drives no pin"
 }
 set load_names [lmap pin $pad_loads { get_full_name $pin }]
+
+# The lane gates behind the pad are kept from repair in the database.
+unset_dont_touch [get_cells -of_objects $pad_loads]
 foreach stage {0 1} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $load_names] \
         -buffer_name lane_bad_delay$stage -net_name lane_bad_net$stage
