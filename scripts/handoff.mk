@@ -67,8 +67,12 @@ $(addprefix $(handoff_target)/,$(notdir $(handoff_views_in))): $(handoff_target)
 $(addprefix $(handoff_chip)/teg_chip.,gds v): $(handoff_chip)/teg_chip.%: $(HANDOFF_CHIP_RESULTS)/6_final.%
 	$(handoff_copy)
 
-$(handoff_target)/%.sdc: constraints/%.sdc
-	$(handoff_copy)
+# The partition's constraints name the reference register of its built tree.
+$(handoff_target)/teg_target.%.sdc: constraints/teg_target.%.sdc $(HANDOFF_TARGET_RESULTS)/6_final.odb \
+		$(handoff_target)/teg_target_slow.spef $(handoff_scripts)/target_sdc.tcl
+	$(call handoff_session,target_sdc.tcl,target_sdc_$*,the partition's $* constraints,\
+	    HANDOFF_LIBS='$(teg_target_libs_slow)' HANDOFF_ODB=$(HANDOFF_TARGET_RESULTS)/6_final.odb \
+	    HANDOFF_SPEF=$(handoff_target)/teg_target_slow.spef HANDOFF_SDC=$<)
 
 $(handoff_chip)/%.sdc: constraints/%.sdc
 	$(handoff_copy)
@@ -167,18 +171,47 @@ $(HANDOFF)/MANIFEST.txt: $(handoff_files) $(handoff_scripts)/manifest.py handoff
 handoff_check = $${PYTHON_EXE:-python3} $(handoff_scripts)/check.py $(1) --interface doc/interface.rst --spec doc/spec.rst \
 	--constraints constraints --document doc/pinout.rst
 
+# DELIVERED CONSTRAINTS
+# The chip's functional constraints are read alone with the delivered netlist and SPEF, as an
+# integrator reads them, and the checkout's constraints are read with sign-off's netlist and
+# parasitics as sign-off's session reads them, one corner at a time. The slacks on the DAC,
+# ADC and SPI ports must agree.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/teg_chip
+handoff_signoff_corner_slow := slow_1p08V_125C
+handoff_signoff_corner_fast := fast_1p32V_m40C
+
+# $(call handoff_sdc,FOLDER)
+handoff_sdc = status=0; \
+	for corner in slow fast; do \
+	    libs="$(handoff_libs_slow)"; [ $$corner = fast ] && libs="$(handoff_libs_fast)"; \
+	    full=$(handoff_signoff_corner_slow); [ $$corner = fast ] && full=$(handoff_signoff_corner_fast); \
+	    SDC_LIBS="$$libs $(1)/teg_target/teg_target_$$corner.lib" SDC_NETLIST=$(1)/teg_chip/teg_chip.v \
+	        SDC_FILE=$(1)/teg_chip/teg_chip.func.sdc SDC_SPEF=$(1)/teg_chip/teg_chip_$$corner.spef \
+	        sta -no_init -no_splash -exit $(handoff_scripts)/sdc_timing.tcl >$(1)/sdc_$$corner.log 2>&1 || status=1; \
+	    SDC_LIBS="$$libs $(1)/teg_target/teg_target_$$corner.lib" SDC_NETLIST=$(HANDOFF_SIGNOFF)/layout/final.v \
+	        SDC_FILE=constraints/teg_chip.func.sdc SDC_SIGNOFF=/opt/signoff/sdc.tcl \
+	        SDC_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$$full.spef \
+	        sta -no_init -no_splash -exit $(handoff_scripts)/sdc_timing.tcl >$(1)/sdc_signoff_$$corner.log 2>&1 || status=1; \
+	done; \
+	python3 $(handoff_scripts)/sdc_compare.py --corner slow $(1)/sdc_slow.log $(1)/sdc_signoff_slow.log \
+	    --corner fast $(1)/sdc_fast.log $(1)/sdc_signoff_fast.log && [ $$status -eq 0 ]
+
 .PHONY: handoff handoff-check handoff-check-bad
 handoff: $(HANDOFF)/MANIFEST.txt ## GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, pinout and lane skew, checked
 	@$(call handoff_check,$(HANDOFF))
+	@$(call handoff_sdc,$(HANDOFF)) | tee $(HANDOFF)/sdc_check.txt; exit $${PIPESTATUS[0]}
 
 handoff-check: ## the hand-off check on build/handoff as it stands
 	@$(call handoff_check,$(HANDOFF))
+	@$(call handoff_sdc,$(HANDOFF))
 
 # The bad copy shares the hand-off's files by hard link, so each changed file is
 # removed from it before it is written again. It lacks the chip's fast SPEF, its
-# partition's slow SPEF has lost one net, and a partition pin is renamed.
+# partition's slow SPEF has lost one net, a partition pin is renamed, and the chip's
+# functional constraints source the sign-off installation's file, as they did up to
+# release 2.0, and put the pre-layout model back on the lane registers.
 handoff_bad := $(HANDOFF)/bad
-handoff-check-bad: $(HANDOFF)/MANIFEST.txt ## the hand-off check on a copy with a corner's SPEF missing, one short of a net and a partition pin renamed
+handoff-check-bad: $(HANDOFF)/MANIFEST.txt ## the hand-off checks on a copy with a corner's SPEF missing, one short of a net, a partition pin renamed and constraints that need the sign-off installation or carry the clock model
 	@rm -rf $(handoff_bad); mkdir -p $(handoff_bad)
 	@cp -al $(handoff_target) $(handoff_chip) $(HANDOFF)/MANIFEST.txt $(handoff_bad)/
 	@rm $(handoff_bad)/teg_chip/teg_chip_fast.spef $(handoff_bad)/teg_target/teg_target_slow.spef \
@@ -186,15 +219,33 @@ handoff-check-bad: $(HANDOFF)/MANIFEST.txt ## the hand-off check on a copy with 
 	@awk '/^\*D_NET/ && !cut { skip = 1 } skip && /^\*END/ { skip = 0; cut = 1; next } !skip' \
 	    $(handoff_target)/teg_target_slow.spef >$(handoff_bad)/teg_target/teg_target_slow.spef
 	@sed 's/pin("flush")/pin("flush_n")/' $(handoff_target)/teg_target_fast.lib >$(handoff_bad)/teg_target/teg_target_fast.lib
+	@rm $(handoff_bad)/teg_chip/teg_chip.func.sdc
+	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(handoff_chip)/teg_chip.func.sdc; \
+	    echo 'set_clock_latency 2.6 [get_pins -of_objects [get_cells {u_rx.captured* u_tx.dac_i* u_tx.dac_q*}] -filter "name == CLK"]'; } \
+	    >$(handoff_bad)/teg_chip/teg_chip.func.sdc
+	@grep -v '^source' $(handoff_bad)/teg_chip/teg_chip.func.sdc >$(handoff_bad)/teg_chip_model.sdc
 	@grep -q 'pin("flush_n")' $(handoff_bad)/teg_target/teg_target_fast.lib \
 	    || { echo "FAIL handoff-check-bad: no flush pin to rename"; exit 1; }
 	@if $(call handoff_check,$(handoff_bad)) >$(handoff_bad)/check.log 2>&1; then \
 	    cat $(handoff_bad)/check.log; echo "FAIL handoff-check-bad: the check passed"; exit 1; \
 	fi
 	@for fault in 'teg_chip/teg_chip_fast.spef is missing' 'teg_target/teg_target_slow.spef differs from teg_target_typ.spef in its nets (1 missing' \
-	    'teg_target/teg_target_fast.lib pins lack flush,' 'teg_target/teg_target_fast.lib pins add flush_n,'; do \
+	    'teg_target/teg_target_fast.lib pins lack flush,' 'teg_target/teg_target_fast.lib pins add flush_n,' \
+	    'teg_chip/teg_chip.func.sdc line 1 needs the sign-off installation'; do \
 	    grep -qF "FAIL handoff-check: $$fault" $(handoff_bad)/check.log \
 	        || { cat $(handoff_bad)/check.log; echo "FAIL handoff-check-bad: '$$fault' not found"; exit 1; }; \
 	done
 	@grep '^FAIL' $(handoff_bad)/check.log
-	@echo "PASS handoff-check-bad: the missing and the short corner SPEF and the renamed pin were caught"
+	@cp $(handoff_chip)/teg_chip_fast.spef $(handoff_bad)/teg_chip/
+	@rm $(handoff_bad)/teg_target/teg_target_fast.lib; cp $(handoff_target)/teg_target_fast.lib $(handoff_bad)/teg_target/
+	@if ( $(call handoff_sdc,$(handoff_bad)) ) >$(handoff_bad)/sdc_check.log 2>&1; then \
+	    cat $(handoff_bad)/sdc_check.log; echo "FAIL handoff-check-bad: the constraints check passed"; exit 1; \
+	fi
+	@grep -q 'the constraints source /opt/signoff/sdc.tcl' $(handoff_bad)/sdc_slow.log \
+	    || { cat $(handoff_bad)/sdc_check.log; echo "FAIL handoff-check-bad: the sourced file was not refused"; exit 1; }
+	@rm $(handoff_bad)/teg_chip/teg_chip.func.sdc; mv $(handoff_bad)/teg_chip_model.sdc $(handoff_bad)/teg_chip/teg_chip.func.sdc
+	@if ( $(call handoff_sdc,$(handoff_bad)) ) >$(handoff_bad)/sdc_model.log 2>&1; then \
+	    cat $(handoff_bad)/sdc_model.log; echo "FAIL handoff-check-bad: the constraints check passed on the clock model"; exit 1; \
+	fi
+	@grep '^FAIL handoff-sdc' $(handoff_bad)/sdc_model.log | head -4
+	@echo "PASS handoff-check-bad: the missing and the short corner SPEF, the renamed pin, the sourced file and the clock model were caught"

@@ -8,8 +8,7 @@ import sys
 CORNERS = ("slow", "typ", "fast")
 SUPPLIES = {"teg_target": {"VDD", "VSS"}, "teg_chip": {"VDD", "VSS", "IOVDD", "IOVSS"}}
 CHIP_ONLY = ("pinout.csv", "pinout.rst", "lane_skew.csv", "lane_skew.rst")
-LANES = {(corner, lane, edge) for corner in ("slow", "fast") for lane in ("adc_i", "adc_q", "dac_i", "dac_q")
-         for edge in ("rise", "fall")}
+LANES = {(corner, lane) for corner in ("slow", "fast") for lane in ("adc_i", "adc_q", "dac_i", "dac_q")}
 
 failures = []
 
@@ -210,10 +209,7 @@ def check_level(root, level, constraints, ports, layouts):
     for mode in ("func", "shift"):
         name = f"{level}.{mode}.sdc"
         if have(name):
-            with open(os.path.join(folder, name), "rb") as copy, \
-                    open(os.path.join(constraints, name), "rb") as original:
-                if copy.read() != original.read():
-                    fail(f"{level}/{name} differs from the constraints of the checkout")
+            check_sdc(level, name, os.path.join(folder, name), os.path.join(constraints, name))
 
     if level == "teg_chip":
         if have("pinout.csv") and lef_pins is not None:
@@ -296,18 +292,49 @@ def check_pinout(folder, lef_pins):
         fail(f"teg_chip/pinout.rst has {len(listed)} rows against {len(rows)} in pinout.csv")
 
 
+# The delivered constraints must read without the sign-off installation. The chip's are the
+# checkout's own. The partition's are written from them with the reference register of the
+# built tree in place of the sign-off helper, so the two agree once those lines are set aside.
+HELPER_WORDS = ("/opt/", "at_mean_arrival", "clock_tree_built", "clock_arrival")
+GENERATED = ("# Written by scripts/handoff/target_sdc.tcl", "# The budgets count from ", "# built tree at ",
+             "set_propagated_clock [all_clocks]", "set outside [list -clock core_clk -reference_pin ")
+HELPER_LINES = ("source /opt/signoff/sdc.tcl", "set outside [at_mean_arrival core_clk]")
+
+
+def check_sdc(level, name, delivered, committed):
+    with open(delivered) as file:
+        copy = file.read().splitlines()
+    with open(committed) as file:
+        original = file.read().splitlines()
+    for number, line in enumerate(copy, 1):
+        if line.lstrip().startswith("#"):
+            continue
+        if re.match(r"\s*source\s", line) or any(word in line for word in HELPER_WORDS):
+            fail(f"{level}/{name} line {number} needs the sign-off installation: {line.strip()}")
+    if level == "teg_chip":
+        if copy != original:
+            fail(f"{level}/{name} differs from the constraints of the checkout")
+        return
+    if not any(line.startswith("set outside [list -clock core_clk -reference_pin ") for line in copy):
+        fail(f"{level}/{name} names no reference register for its port budgets")
+    kept = [line for line in copy if not line.startswith(GENERATED)]
+    if kept != [line for line in original if line not in HELPER_LINES]:
+        fail(f"{level}/{name} differs from the constraints of the checkout beyond the reference register")
+
+
 def check_lanes(path):
     with open(path, newline="") as file:
         rows = list(csv.DictReader(file))
     found = set()
     for row in rows:
         try:
-            float(row["spread_ns"])
-            found.add((row["corner"], row["lane"], row["data_edge"]))
+            for column in ("rising_low_ns", "rising_high_ns", "falling_low_ns", "falling_high_ns", "spread_ns"):
+                float(row[column])
+            found.add((row["corner"], row["lane"]))
         except (KeyError, TypeError, ValueError):
             fail(f"teg_chip/lane_skew.csv: unreadable row {row}")
-    for corner, lane, edge in sorted(LANES - found):
-        fail(f"teg_chip/lane_skew.csv has no {lane} {edge} row at {corner}")
+    for corner, lane in sorted(LANES - found):
+        fail(f"teg_chip/lane_skew.csv has no {lane} row at {corner}")
 
 
 def check_manifest(root):

@@ -129,6 +129,8 @@ def main():
         corner = next((corner for corner in CORNERS if name.endswith((f"_{corner}.lib", f"_{corner}.spef"))), None)
         if name in (f"{level}.gds", f"{level}.v"):
             return os.path.join(results, "6_final" + os.path.splitext(name)[1])
+        if name.endswith(".sdc") and level == "teg_target":
+            return f"{os.path.join('constraints', name)} by scripts/handoff/target_sdc.tcl"
         if name.endswith(".sdc"):
             return os.path.join("constraints", name)
         if name == f"{level}_typ.spef":
