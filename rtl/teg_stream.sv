@@ -15,9 +15,9 @@ module teg_stream (
   // needed because stream-go can take three adc_dco periods (300 ns at 10 MHz)
   // to fall on the converter side, and words written until then must be
   // drained before the stream starts. The core reset pulse is 128 cycles
-  // (1.09 us), longer than the shortest gap from the CONTROL write to the next
-  // SPI request (about 0.74 us at 25 MHz), so an access that follows at once is
-  // refused and flagged.
+  // (1.09 us), longer than the shortest gap from the CONTROL write to the request
+  // of a read on edge 15 (about 0.74 us at 25 MHz), so a read that follows at once
+  // is refused and flagged. A write's request on edge 47 comes after the pulse.
   localparam int HOLD_CYCLES = 32;
   localparam int CONVERTER_PULSE_CYCLES = 32;
   localparam int CORE_PULSE_CYCLES = 128;
