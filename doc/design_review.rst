@@ -9,7 +9,9 @@ SPI budget, the die outline and the sequencer at RTL freeze. Rows 33 to 36 come 
 review of the plan for release 1.1, which adds the held-PLAY status bit as an ECO on the
 released chip. Rows 37 to 42 come from two reviews of the plan for release 2.0, which cuts
 the partition's power by reading only the banks that the window enters and by clocking
-data registers only with data. Serious findings come first within each review.
+data registers only with data. Rows 43 to 45 come from a review of release 2.0's RTL,
+checks and hand-off against the requirements, before its layout. Serious findings come
+first within each review.
 
 A run named by its plusargs is a run of the chip testbench. Other rows name the sign-off
 check or our own script that covers them. Where the run is left empty, the covering test is
@@ -432,3 +434,46 @@ described and its run is not yet named.
      - The partition's sign-off timing (``scripts/timing/power_paths.py`` lists the
        address path's slack at each bank).
      - run records 035 to 037
+   * - 43
+     - serious
+     - A COMMIT with W of 2^31 or more (W = 0x800005FF after a commit at sample 5030) took
+       effect on the next sample, and the sequencer ran on at once, because both ends
+       decided that a sample had passed from the sign of a 32-bit distance. A held PLAY
+       was released the same way.
+     - A COMMIT whose W' is 2^31 or more sets a mark at both ends (``far`` in the
+       sequencer, ``par_data[32]`` to the partitions) that holds the decision back until
+       the distance falls below 2^31. Every W from 0 to 2^32 - 1 waits exactly W'
+       samples. The late start on SEQ_START keeps the sign.
+     - ``make check-commit-wait`` (W of 2^31, 2^31 + 17, 0xFFFFFFF0, 0x800005FF,
+       2^31 - 1 and 2^31 - 17, with play running on and with a held PLAY), and
+       ``make check-commit-wait-bad`` on a copy without the mark at each end, and the
+       extra chip bench ``tests/long_commit`` in both sign-off runs' mutants and coverage.
+     - CI, run record 039
+   * - 44
+     - serious
+     - The lane check judged each lane's bits for each data edge apart, while the
+       requirement bounds the spread of a lane's bits, which rise and fall. Over both
+       edges release 1.1's lanes spread 0.764 ns (adc_i), 0.664 ns (adc_q) and 0.652 ns
+       (dac_i) at the slow corner, because the pads' rising and falling delays differ by
+       0.35 to 0.65 ns.
+     - The check takes each lane over all its bits and both data edges at both corners,
+       and keeps each edge's range in the table. Each lane bit gets two gates with tied
+       inputs whose series stack slows the edge that the pad makes fast.
+     - ``make check-lane-skew``, and ``check-lane-skew-bad`` on a chip with one ADC bit
+       delayed.
+     - run record 040
+   * - 45
+     - serious
+     - The delivered SDC sourced a file of the sign-off installation and, unless the
+       reader set ``::clock_tree_built``, put the pre-layout clock model on the built
+       design: 2.6 ns on the lane registers, 2.1 ns on the SPI registers, -0.5 ns on each
+       bank and 8.6 ns of source latency on ``dac_clk``, which replace the propagated
+       arrivals in OpenSTA.
+     - The constraints describe the built design and propagate every clock. The clock
+       model moves to files that only the flow reads before the tree is built. The
+       partition's hand-off copy names its reference register in place of the sign-off
+       helper.
+     - ``make handoff``: the delivered chip constraints read alone with the delivered
+       netlist and SPEF give sign-off's port slacks, and ``handoff-check-bad`` fails on
+       constraints that source another file or carry the clock model.
+     - run record 040

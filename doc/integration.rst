@@ -284,7 +284,10 @@ SPI registers behind the ``spi_sck`` pin    2.82 ns                  1.19 ns
 SPI ports, ``rst_n``, ``scan_out``          met                      met
 ==========================================  =======================  =======================
 
-The spread limit is 0.6 ns for each lane and data edge. Sign-off met setup and hold in
+The spread limit is 0.6 ns for each lane over both data edges. From release 2.0 the lane
+gates of the chip's ECO round hold it to 0.333 ns at worst (dac_i, slow corner, record 040,
+``runs/lane_skew.rst``), with ADC setup at least 0.695 ns and DAC setup and hold 1.011 ns
+and 1.959 ns at the slow corner. Sign-off met setup and hold in
 both modes at the slow, typical and fast corners (setup +0.075 ns, hold +0.099 ns), with
 ``spi_mosi`` and ``spi_cs_n`` inside their window.
 
@@ -379,7 +382,7 @@ Release 1.1 register change
 
 Release 1.1 adds one status bit and changes nothing else at the pins or in the layout's
 structure. STATUS[20] SEQ_HELD reads 1 while a PLAY written after STOP waits for a commit
-that the stopped play issued, which can take up to 2^31 samples (about 21 s at 100 MSPS).
+that the stopped play issued, which can take up to 2^32 - 1 samples (about 43 s at 100 MSPS).
 SEQ_PLAYING reads 1 throughout, as in release 1.0, so host software that waits for play
 should test SEQ_HELD as well and either wait or write STOP. Release 1.0 reads 0 in that
 bit, so software written for 1.1 runs on 1.0 as if no PLAY were ever held. Timing and
@@ -404,8 +407,8 @@ size and checksum of every file. The hand-off of record 028 holds:
   four partitions merged
 - the netlist, constraints by mode and LEF of each level, with Liberty and parasitics
   (SPEF) per corner
-- the pinout (Peregrine-TEG pinout) and the per-lane skew table, for rising and falling
-  data at both corners
+- the pinout (Peregrine-TEG pinout) and the per-lane skew table, over both data edges of
+  each lane with the range of each edge, at both corners
 
 The kit's extraction rules hold a single RC corner. The typical SPEF of each level is that
 extraction. The slow and fast files carry its resistance and coupling unchanged, with every
@@ -413,6 +416,17 @@ capacitance scaled by 1.12 and 0.88 through ``*C_UNIT``, so they are not extract
 corners of their own. The chip's SPEF holds the top's nets with each partition read as its
 abstract, and the chip's Liberty views are timed over the partition's Liberty views, so
 the manifest marks them as estimates.
+
+The constraints in the hand-off describe the built design as they stand and read without
+any other file. Every clock is propagated and no register carries a latency of its own, so
+the built trees give every arrival. Until the tree is built the flow adds a clock model
+(``flow/teg_chip/clock_model.sdc``, ``flow/teg_target/clock_model.sdc``), which stays out of
+the hand-off. The partition's constraints count its port budgets from the register nearest
+the mean clock arrival, which a helper of the sign-off installation finds on the tree. The
+hand-off copy names that register instead, as found on the routed partition at the slow
+corner by ``scripts/handoff/target_sdc.tcl``. ``make handoff`` reads the chip's functional
+constraints alone with the delivered netlist and SPEF, at the slow and fast corners, and
+compares the slacks on the DAC, ADC and SPI ports with sign-off's.
 
 The chip flow reads the partition's LEF and Liberty from ``build/teg_target/views`` and
 another set can be given with ``CHIP_VIEWS``. Its GDS takes the partition's filled ECO

@@ -298,7 +298,9 @@ entries:
   new c: that sample is the first one processed with the new values. W' is W, or
   ``2 * E + 16`` when W is smaller, where E counts the entries executed since the
   previous COMMIT (or since PLAY), this COMMIT included. A lengthened segment sets
-  SEGMENT_SHORT. The sequencer executes no further entry until sample c has passed.
+  SEGMENT_SHORT. The sequencer executes no further entry until sample c has passed. Every
+  W from 0 to 2^32 - 1 is waited out in full, so one COMMIT can hold a segment for up to
+  2^32 - 1 samples (about 43 s at 100 MSPS and 7.2 min at 10 MSPS).
 - JUMP continues at the given entry of the same table.
 - END stops the sequencer, unless the other table is armed: it then swaps to the other
   table, continues at its entry 0 and clears the arm. E runs on across the swap, and
@@ -336,10 +338,10 @@ reads no entry and nothing reaches the targets:
 - A further PLAY is ignored, and ARM arms the other table.
 - STOP cancels the held PLAY, and so does every reset.
 
-Play starts in the core cycle after the first one in which SAMPLE_INDEX exceeds c'
-(modulo 2^32). SAMPLE_INDEX is then c' + 1 or c' + 2, depending on the phase between
-the clocks. SEQ_START is read at this start, not at the PLAY write, so a SEQ_START
-written while the PLAY is held applies to it. A SEQ_START of c' + 2 or later is always
+Play starts in the core cycle after the first one in which SAMPLE_INDEX reads c' + 1
+(modulo 2^32), however far ahead c' lay. SAMPLE_INDEX is then c' + 1 or c' + 2, depending
+on the phase between the clocks. SEQ_START is read at this start, not at the PLAY write,
+so a SEQ_START written while the PLAY is held applies to it. A SEQ_START of c' + 2 or later is always
 on time, c' or earlier always gives a late start, and c' + 1 can give either. The
 outstanding commit loads only what the stopped play wrote, and the SETs of the new play
 wait for the new play's own commits.
@@ -373,8 +375,8 @@ Requests that meet
    * - PLAY while playing or held
      - ignored
    * - PLAY after STOP while a commit issued before the STOP has not yet taken effect
-     - held. Play starts in the core cycle after SAMPLE_INDEX first exceeds the
-       commit's sample c', so that commit loads no SET of the new play. SEQ_START is
+     - held. Play starts in the core cycle after SAMPLE_INDEX first reads c' + 1,
+       past the commit's sample c', so that commit loads no SET of the new play. SEQ_START is
        read then and is on time from c' + 2 on
    * - STOP while a PLAY is held
      - the held PLAY is cancelled, and SEQ_HELD (release 1.1) is 0 from the cycle after
@@ -382,7 +384,7 @@ Requests that meet
    * - reset while a PLAY is held
      - the held PLAY and the outstanding commit are dropped, and SEQ_HELD (release 1.1)
        is 0 from the first cycle of the reset pulse (see "Resets")
-   * - PLAY written in the core cycle in which SAMPLE_INDEX first exceeds c'
+   * - PLAY written in the core cycle in which SAMPLE_INDEX first reads c' + 1
      - held for one cycle, and play starts in the next cycle. SEQ_HELD (release 1.1)
        reads 1 in that one cycle only
    * - STATUS read in the cycle in which a held PLAY starts play (release 1.1)

@@ -576,8 +576,9 @@ The forwarded path starts from the input pad's slow fall, so equal paths would g
 -0.25 ns. The fixed delay moves D to about -1.5 ns at the slow corner and about -0.9 ns at
 the fast corner, where the delay shrinks. The output pad falls about 0.3 ns faster than it
 rises at 10 pF, so falling data sit about 0.3 ns earlier in the window than rising data.
-In record 027 D lies between -1.77 and -1.10 ns at the slow corner and between -1.02 and
--0.47 ns at the fast corner, so every case keeps at least 1.4 ns to either end. No launch
+In record 040 D lies between -1.24 and -0.90 ns at the slow corner and between -0.68 and
+-0.42 ns at the fast corner, with the lane gates below, so every case keeps at least 1.4 ns
+to either end. No launch
 register is on a falling edge.
 
 ``adc_dco`` tree
@@ -594,9 +595,24 @@ and the east tap one buffer more. In record 027 the port registers span 0.110 ns
 slow corner and 0.052 ns at the fast corner.
 
 The per-lane skew is the spread of data-to-clock timing (T for the ADC lanes, D for the DAC
-lanes) across the bits of one lane. It is reported for each of the four lanes, for rising and
-falling data separately and at both corners, because the pads' own edges differ by more than
-half a nanosecond.
+lanes) across the bits of one lane, both data edges together, at each corner. The lane table
+also gives the range of each data edge, for the board designer.
+
+The pads' own edges differ by more than half a nanosecond. At the slow corner an input pad
+falls about 0.6 ns slower than it rises, and a DAC pad rises about 0.35 ns slower than it
+falls, so a lane's rising and falling data would lie that far apart. Each lane bit therefore
+has two gates with all their inputs tied, whose series transistors slow one output edge:
+
+- on an ADC bit a NAND4 and a NOR4 in front of the capture register, which delay rising
+  data by about 0.28 ns more than falling data at the slow corner and 0.12 ns at the fast
+  corner
+- on a DAC bit an inverter and a NAND4 in front of the pad, which delay falling data by
+  about 0.5 ns more than rising data at the slow corner and 0.2 ns at the fast corner
+
+Both pairs act as buffers. The figures are those of the cells alone, with the kit's pads
+and 10 pF on the DAC pins. The chip's ECO round places the gates beside each lane's register
+(``flow/teg_chip/lane_balance.tcl``) and keeps them from repair, which would size them up
+and undo the difference.
 
 ``core_clk`` tree
 ~~~~~~~~~~~~~~~~~

@@ -1,30 +1,30 @@
 name,figure,value
 teg_chip,bench_latency_samples,27
 teg_chip,bench_msps,100
-teg_chip,cell_area_um2,256718
+teg_chip,cell_area_um2,259314
 teg_chip,core_area_um2,9.0087e+06
 teg_chip,die_area_um2,1.38034e+07
-teg_chip,excepted_endpoints,754
+teg_chip,excepted_endpoints,760
 teg_chip,exceptions,49
-teg_chip,hold_slack_ns,0.112951
+teg_chip,hold_slack_ns,0.101566
 teg_chip,max_delays_ns,8.5
 teg_chip,period_ns,8.5
-teg_chip,power_mw,227.662
-teg_chip,setup_slack_ns,0.219728
-teg_chip,synth_cells,7627
-teg_chip,timed_endpoints,10845
-teg_chip,wire_length_um,1.46434e+06
+teg_chip,power_mw,227.571
+teg_chip,setup_slack_ns,0.277736
+teg_chip,synth_cells,7654
+teg_chip,timed_endpoints,10853
+teg_chip,wire_length_um,1.45922e+06
 teg_target,bench_latency_samples,27
 teg_target,bench_msps,100
-teg_target,cell_area_um2,447651
+teg_target,cell_area_um2,449106
 teg_target,core_area_um2,1.39319e+06
 teg_target,die_area_um2,1.406e+06
 teg_target,excepted_endpoints,0
 teg_target,exceptions,3
-teg_target,hold_slack_ns,0.078257
+teg_target,hold_slack_ns,0.071286
 teg_target,period_ns,8.5
-teg_target,power_mw,29.3565
-teg_target,setup_slack_ns,0.275806
-teg_target,synth_cells,34156
-teg_target,timed_endpoints,12347
-teg_target,wire_length_um,1.16469e+06
+teg_target,power_mw,29.2968
+teg_target,setup_slack_ns,0.012486
+teg_target,synth_cells,34090
+teg_target,timed_endpoints,12354
+teg_target,wire_length_um,1.16452e+06

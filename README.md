@@ -9,9 +9,9 @@ launch, the clock-domain crossings, an SPI register port and a trajectory sequen
 
 ![Routed chip](runs/teg_chip_routed.png)
 
-This commit is release 2.0 in the making, and release 2.0 is not yet signed off. It takes
-release 1.1's status bit STATUS[20] SEQ_HELD into the RTL and cuts the partition's power,
-with the function at the pins that of release 1.1, cycle for cycle:
+This commit is release 2.0 in the making, and release 2.0 is not yet signed off as a
+release. It takes release 1.1's status bit STATUS[20] SEQ_HELD into the RTL and cuts the
+partition's power, with the function at the pins that of release 1.1, cycle for cycle:
 
 - each bank port is enabled by its memory enable alone (`B_REN` and `A_WEN` held at 1),
 - the delay line reads a bank only where the window may enter it, from registered state,
@@ -22,10 +22,24 @@ with the function at the pins that of release 1.1, cycle for cycle:
 - the partition's clock tree stops at buf_4 cells, and its ECO round balances the gated
   branches with a delay cell at each gate (records 035 to 037).
 
+Release 2.0 also mends three faults of the design as laid out in records 037 and 038
+(records 039 and 040):
+
+- A COMMIT whose count W is 2^31 or more took effect on the next sample. Such a commit is
+  now marked at both ends (the sequencer's `far` flag and `par_data[32]` to the partitions),
+  so every W from 0 to 2^32 - 1 waits exactly W' samples, in a held PLAY too.
+- The per-lane skew was judged for each data edge apart. The check now takes each lane's
+  bits over both data edges, as the specification's limit reads, and each lane bit carries
+  two gates that cancel most of the pads' rise and fall difference
+  (`flow/teg_chip/lane_balance.tcl`, in the chip's ECO round).
+- The delivered SDC carried the pre-layout clock model and sourced a file of the sign-off
+  installation. The constraints now describe the built design and read alone, and the
+  clock model sits in files that only the flow reads.
+
 The chip testbench of release 1.1 is locked with its data and passes on this RTL, with
 the same 27 periods of pin-to-pin latency. Both levels have been built from RTL on the
-floorplan and outline of release 1.x (records 036 to 038). What is still open is listed
-under "Status" and in `tb/pending`.
+floorplan and outline of release 1.x. What is still open is listed under "Status" and in
+`tb/pending`.
 
 Release 1.1 is commit d08cc10 and release 1.0 commit f868c7a. Each builds and signs itself
 off from its own checkout with `make signoff` (and `make release` for the release runs):
@@ -38,7 +52,7 @@ with each partition at its own figure, record 034).
 
 ## Targets and results
 
-The figures are from the development builds of records 037 and 038, which ran the flow of
+The figures are from the development builds of records 039 and 040, which ran the flow of
 this commit stage by stage in one build folder. They are not yet from one `make signoff`
 from an empty folder. Every run is listed in `runs/runs.csv`, and `runs/signoff.csv` holds
 the sign-off figures that the record check compares with.
@@ -47,43 +61,44 @@ the sign-off figures that the record check compares with.
 | --- | --- | --- | --- |
 | Sustained throughput | 100 MSPS | 100 MSPS (`FIGURE msps`) | bench `+test=workload`, sign-off of both levels |
 | Pin-to-pin latency at N = 2 | at most 36 periods, the same after every reset; 27 for release 2.0 | 27 periods, the same after every reset | bench `+test=workload`, `+test=resets`, sign-off goal |
-| teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.276 ns, hold +0.078 ns | sign-off, record 037 |
-| teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, with the kit's extra DRC rules); `--release` not run | record 037 |
-| teg_target power, typical corner, whole workload | at most 31.0 mW | 29.36 mW (36.47 mW in release 1.1) | sign-off goal, records 034 and 037 |
-| teg_chip timing, both modes, every corner | slack not negative | setup +0.220 ns, hold +0.113 ns | sign-off, record 038 |
-| teg_chip sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, levels included); `--release` not run | record 038 |
-| teg_chip power, typical corner, whole workload, partitions at their own figure | at most 235.0 mW | 227.66 mW (256.00 mW for release 1.1 counted the same way) | sign-off goal, records 034 and 038 |
+| teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.012 ns, hold +0.071 ns | sign-off, record 039 |
+| teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, with the kit's extra DRC rules); `--release` not run | record 039 |
+| teg_target power, typical corner, whole workload | at most 31.0 mW | 29.30 mW (36.47 mW in release 1.1) | sign-off goal, records 034 and 039 |
+| teg_chip timing, both modes, every corner | slack not negative | setup +0.278 ns, hold +0.102 ns | sign-off, record 040 |
+| teg_chip sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, levels included); `--release` not run | record 040 |
+| teg_chip power, typical corner, whole workload, partitions at their own figure | at most 235.0 mW | 227.57 mW (256.00 mW for release 1.1 counted the same way) | sign-off goal, records 034 and 040 |
 | Die area | 13.6 to 14.05 mm², 1.4 times as tall as wide | 3,140 x 4,396 um, 13.80 mm² | sign-off goals |
-| Flat timing across both levels | slack not negative | met in both modes at both corners (setup +0.426 ns, hold +0.075 ns) | `make check-flat-timing`, record 038 |
-| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | 3.786 ns and 0.666 ns (slow), 1.744 ns and 0.344 ns (fast) | `make check-clock-levels`, record 038 |
-| Bank clock advance | 0.4 to 0.6 ns at the slow corner | 0.434 to 0.445 ns | `make check-clock-levels` |
-| adc_dco port registers | within 0.15 ns | span 0.111 ns (slow) and 0.124 ns (fast) | `make check-clock-levels` |
-| DAC window at the slow corner | setup and hold margins near equal | setup 1.238 ns, hold 1.510 ns (worst lane and edge) | `make check-lane-skew` |
-| Per-lane skew, each lane, each data edge | at most 0.6 ns | worst 0.351 ns (dac_i, rising data, slow) | `make check-lane-skew` |
-| Static IR drop | 1% in the partition, 2% at the top | partition 0.03%, top 0.40%, each partition at its own sign-off power | sign-off |
-| DC current density | within the technology LEF's limits | chip 45.5% of the limit at worst (Metal1), partition 9.9% | `make check-current-density` |
-| Partition cells | 17,000 (estimate) | 26,921 at FRAC_W = 8 without ABC buffers (34,156 with them) | synthesis (`cells.txt`) |
-| Top cells | 14,000 (estimate) | 7,125 without ABC buffers (7,559 with them) | synthesis (`cells.txt`) |
-| Utilization | 53% (52 to 54%) | 52.95% routed | `make check-utilization` |
+| Flat timing across both levels | slack not negative | met in both modes at both corners (setup +0.310 ns, hold +0.035 ns) | `make check-flat-timing`, record 040 |
+| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | **missed at the slow corner**: 3.857 ns and 0.730 ns (slow), 1.740 ns and 0.338 ns (fast) | `make check-clock-levels`, record 040 |
+| Bank clock advance | 0.4 to 0.6 ns at the slow corner | 0.500 to 0.505 ns | `make check-clock-levels`, record 040 |
+| adc_dco port registers | within 0.15 ns | span 0.121 ns (slow) and 0.133 ns (fast) | `make check-clock-levels`, record 040 |
+| DAC window at the slow corner | setup and hold margins near equal | setup 1.011 ns, hold 1.959 ns (worst lane and edge) | `make check-lane-skew`, record 040 |
+| Per-lane skew, each lane over both data edges | at most 0.6 ns at both corners | worst 0.333 ns (dac_i, slow); ADC lanes 0.203 ns and 0.190 ns (slow) | `make check-lane-skew`, record 040 |
+| Longest COMMIT wait | every W from 0 to 2^32 - 1 waits W' samples | W of 2^31 and more held for 4,000 to 5,400 samples at the pins and landed at c + W' in the unit bench | `make check-commit-wait`, `tests/long_commit`, record 039 |
+| Static IR drop | 1% in the partition, 2% at the top | partition 0.03% (record 039), top 0.58% (record 040), each partition at its own sign-off power | sign-off |
+| DC current density | within the technology LEF's limits | chip 40.5% of the limit at worst (Metal1), partition 10.7% | `make check-current-density`, record 040 |
+| Partition cells | 17,000 (estimate) | 27,026 at FRAC_W = 8 without ABC buffers (34,090 with them) | synthesis (`cells.txt`) |
+| Top cells | 14,000 (estimate) | 7,154 without ABC buffers (7,586 with them) | synthesis (`cells.txt`) |
+| Utilization | 53% (52 to 54%) | 53.05% routed | `make check-utilization`, record 040 |
 | Bank reads | | 1.000 a valid sample on the workload, 1.019 in the unit testbench (4.000 in release 1.x) | `bank_access.py`, `make check-delay-line` |
 
 Power before and after, sign-off's figures at the typical corner over the whole workload run:
 
 | Figure, mW | Release 1.1 | Release 2.0 |
 | --- | --- | --- |
-| Partition, `power_mw` | 36.47 | 29.36 |
+| Partition, `power_mw` | 36.47 | 29.30 |
 | Partition banks (`macro_power_mw`) | 13.29 | 8.48 |
 | Partition banks counted by access | 18.39 | 7.73 |
-| Partition registers (`sequential_power_mw`) | 9.36 | 8.35 |
-| Partition clock network (`clock_power_mw`) | 6.00 | 5.07 |
-| Partition other logic (`combinational_power_mw`) | 7.82 | 7.46 |
+| Partition registers (`sequential_power_mw`) | 9.36 | 8.37 |
+| Partition clock network (`clock_power_mw`) | 6.00 | 5.05 |
+| Partition other logic (`combinational_power_mw`) | 7.82 | 7.39 |
 | Chip, partitions at 40.7 mW each, as released | 272.91 | |
-| Chip, partitions at their own figure | 256.00 | 227.66 |
+| Chip, partitions at their own figure | 256.00 | 227.57 |
 | Chip pads (`pad_power_mw`) | 93.59 | 93.59 |
 
 The chip's bookkeeping correction, each partition at its own figure instead of 40.7 mW, is
-worth 16.91 mW on release 1.1 (record 034). The design's saving is the rest, 28.34 mW for
-the chip, of which 28.44 mW is the four partitions' (7.11 mW each). Release 1.1's banks
+worth 16.91 mW on release 1.1 (record 034). The design's saving is the rest, 28.43 mW for
+the chip, of which 28.68 mW is the four partitions' (7.17 mW each, records 039 and 040). Release 1.1's banks
 counted by access drew 5.10 mW more than sign-off gave them, because two enables on one
 net made it count reads at 0.84 squared of their number, and release 2.0 gives each port
 one enable.
@@ -106,20 +121,28 @@ its own sign-off, built and signed off from an empty folder with release 1.0 (re
 Closed for release 2.0: release 1.1's baseline power (record 034), SEQ_HELD in `rtl/` and
 `tb/` with the testbench equal to the locked copy, the specification's sections "Bank
 reads" and "Register clocks", the RTL, the delay line's unit testbench in CI with its three
-bad copies (`make check-delay-line check-delay-line-bad`), the partition built and signed
-off at 29.36 mW (records 036 and 037), the chip built and signed off on it at 227.66 mW
-(record 038), every own check but one (record 038) and the design
-review rows 37 to 42.
+bad copies (`make check-delay-line check-delay-line-bad`), the design review rows 37 to 45,
+and the three mends of records 039 and 040: COMMIT waits of 2^31 samples and more (unit
+bench `make check-commit-wait` in CI and the extra chip bench `tests/long_commit` in both
+sign-off runs), the lane check over both data edges with the lane gates that meet it, and
+constraints that describe the built design and read alone. Both levels were rebuilt with
+them and signed off: the partition at 29.30 mW (record 039) and the chip at 227.57 mW
+(record 040).
 
 Open for release 2.0:
 
 - One `make signoff` from a fresh clone with `build/` linked to an empty folder, then
   `make release` and `make handoff` for release 2.0, with the layout picture drawn from
-  that chip. The figures above come from stage-by-stage builds in one folder (records 035
-  to 038), and the picture is still release 1.1's chip.
-- `check-netlist` fails: the partition's east block reads 60.2% of placement density
-  against the project's 60% guard, with the new gates and balance cells there. The layout
-  routed with no violation and sign-off passed. It stands in `tb/pending`.
+  that chip. The figures above come from stage-by-stage builds in one folder (records 039
+  and 040), and the picture is still release 1.1's chip.
+- `check-clock-levels` fails at the slow corner: core_clk spreads 0.730 ns over all levels
+  against 0.7 ns (the partition's registers 0.420 ns after its ECO rounds, the top's
+  earliest register at 3.127 ns and the latest partition register at 3.857 ns). The fast
+  corner passes with 0.338 ns. It stands in `tb/pending` (record 040).
+- At a release the sign-off counts only the locked chip bench towards mutants, and that
+  bench never programs a COMMIT of 2^31 samples or more, so the partition's far mark
+  survives it: the chip's run then catches 25 of 30 (26 needed). The extra bench
+  `tests/long_commit` catches it, and counts outside a release.
 
 Weaknesses seen and left as they are:
 
@@ -143,9 +166,18 @@ Weaknesses seen and left as they are:
   its capacitance, so the views' slow and fast wires are slightly off from sign-off's.
 - The chip's DRC runs without the kit's extra rules, which hold the fill spacing rule
   (M2Fil.b).
-- A held PLAY can wait for the rest of a long stopped segment (W is 32 bits). SEQ_HELD
-  shows the hold. Its bench checks place STATUS reads only to within about 30 core cycles
-  of the start of play (record 031).
+- A held PLAY can wait for the rest of a long stopped segment, up to 2^32 - 1 samples.
+  SEQ_HELD shows the hold. Its bench checks place STATUS reads only to within about 30 core
+  cycles of the start of play (record 031).
+- The partition's setup slack is 12 ps, on the address path to bank 0 (record 039). The
+  ECO's skew session repaired it on the extracted wiring to +0.105 ns, and routing its own
+  changes took most of that back.
+- The lane gates are placed by the chip's ECO round, on the routed layout, because the
+  base flow leaves the I lanes' registers up to 1 mm from their pads. The plan placed each
+  register at its pad.
+- The partition's hand-off constraints name the reference register found at the slow
+  corner. Sign-off picks the register nearest the mean at each corner by itself, so at the
+  fast corner its port budgets may count from another register.
 - The partition's placement makes the same in-session mirroring pass that moved the
   chip's layout with the run's environment (record 030).
 
@@ -155,21 +187,22 @@ An RTL change needs a reason from a report, a review or a failing test, and is r
 ## Own checks
 
 `make signoff` runs them after both sign-off runs, each with its bad case, which must fail.
-Results on the release 2.0 build of record 038, where every bad case failed as it must:
+Results on the release 2.0 build of records 039 and 040, where every bad case failed as it must:
 
 | Check | What it holds | Result |
 | --- | --- | --- |
 | `check-delay-line` | the delay line's windows and bank reads against a four-bank reference (CI) | pass, 1.019 reads a valid sample |
+| `check-commit-wait` | COMMIT waits of 0 to 2^32 - 1 samples in the sequencer and one partition, held PLAY included (CI) | pass, 627,315 checks; both copies without the far mark fail |
 | `check-scan` | scan shift simulation of random patterns through every chain at both levels | pass |
 | `check-reset-x` | four-state reset simulation (Icarus): no control output unknown after reset | pass |
 | `check-flat-timing` | setup and hold of both levels flat, both modes, slow and fast | pass |
-| `check-clock-levels` | core_clk and adc_dco insertion and skew over all levels, bank advance | pass |
-| `check-lane-skew` | per-lane skew for each data edge at both corners | pass |
-| `check-netlist` | clock gate test enables on scan_en, partition density by region | **fail**: 43 gates on scan_en at the partition and 56 at the top, but the east block at 60.2% against 60% |
+| `check-clock-levels` | core_clk and adc_dco insertion and skew over all levels, bank advance | **fail** at the slow corner: core_clk 0.730 ns over all levels against 0.7 ns (fast passes, 0.338 ns) |
+| `check-lane-skew` | per-lane skew of each lane over both data edges at both corners | pass, worst 0.333 ns (dac_i, slow) |
+| `check-netlist` | clock gate test enables on scan_en, partition density by region | pass, east block 59.9% |
 | `check-floorplan` | placed design against the floorplan and scan targets, outline by ratio and inset | pass |
-| `check-utilization` | utilization of the routed chip as the plan defines it, 52 to 54% | pass, 52.95% |
+| `check-utilization` | utilization of the routed chip as the plan defines it, 52 to 54% | pass, 53.05% |
 | `check-keepout` | no shape of any layer inside the keep-out in the chip's GDS | pass |
-| `check-current-density` | DC current of every grid segment and via against the technology LEF | pass: chip 45.5% of the limit at worst (Metal1), partition 9.9% |
+| `check-current-density` | DC current of every grid segment and via against the technology LEF | pass: chip 40.5% of the limit at worst (Metal1), partition 10.7% |
 
 The SDC sets no clock-path slew limit, so no clock-slew check of our own is needed.
 Sign-off's own clock-pin slew check passes at both levels.
@@ -188,7 +221,7 @@ machine that built record 028.
 | KLayout, with its Python module, for the seal ring, fill, pictures and DRC | 0.30.8 | `PATH`, `PYTHON_EXE` |
 | IHP SG13G2 process kit | as installed | `PDK_ROOT` (the kit is `$PDK_ROOT/ihp-sg13g2`) |
 | Python 3 (standard library) for the model and the small scripts | 3.11 | `PATH` |
-| GNU patch, which makes the delay line bench's bad copies of the RTL | as installed (`.ci/run` installs it where missing) | `PATH` |
+| GNU patch, which makes the unit benches' bad copies of the RTL | as installed (`.ci/run` installs it where missing) | `PATH` |
 
 `.ci/run` sets `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` to this machine's paths when they
 are unset. Outside it, set them before calling `make`.
@@ -207,6 +240,7 @@ threads of every flow step (4 by default). Main targets:
 | `make ci` | the landing checks, as CI runs them (the test command) | 15 to 19 min, 0.8 GB |
 | `make model` | the bit-true model's own check | 20 s |
 | `make check-delay-line`, `make check-delay-line-bad` | the delay line's unit testbench on the partition, and its failure on three bad RTL copies | 30 s |
+| `make check-commit-wait`, `make check-commit-wait-bad` | the sequencer and one partition with COMMIT counts of 2^31 and more, and the bench's failure on a copy without the far mark at each end | 30 s |
 | `make target-gds`, `make target-eco`, `make target-views` | the partition to GDS, its ECO round with fill, its LEF and per-corner Liberty | 40 min at 8 threads |
 | `make chip-gds`, `make chip-eco` | the chip to GDS with seal ring and fill, and its ECO round on the routed database | 1 h at 8 threads |
 | `make signoff` | every level to GDS with its ECO round, both sign-off runs and every own check with its bad case | see below |
@@ -263,8 +297,10 @@ starts.
 off. `make handoff` reads the same databases and the lane table that `check-lane-skew`
 writes, so it comes after `make signoff`. It stops at once without `HANDOFF_RUN`, which
 names the run in `MANIFEST.txt`. It checks that the hand-off is whole, with SPEF at each
-corner, and that its views agree on macros and pins (`make handoff-check-bad` shows the
-check failing).
+corner, that its views agree on macros and pins, that its constraints read without any
+file of the sign-off installation, and that the chip's functional constraints, read alone
+with the delivered netlist and SPEF, give sign-off's slacks on the DAC, ADC and SPI ports
+at the slow and fast corners (`make handoff-check-bad` shows each check failing).
 
 ## Documents
 
