@@ -112,8 +112,9 @@ module teg_tx (
 
   // UNDERRUN CROSSING
   // The core side stops writing as soon as a reset starts, while stream-go
-  // takes up to two adc_dco periods to fall, so an underrun can appear in that
-  // gap. Such a rise is dropped while restart is high.
+  // takes up to three adc_dco periods to fall when its synchroniser resolves
+  // late, so an underrun can appear in that gap. Such a rise is dropped while
+  // restart is high.
   logic underrun_sync;
   logic underrun_seen;
 

@@ -1512,6 +1512,30 @@ module teg_chip_tb;
     held_play();
     chip_reset();
     check_status();
+
+    // A COMMIT of 2^31 samples or more is waited out in full in every partition: the gain
+    // set before it stays unloaded, and a PLAY after STOP is held behind it.
+    entries.delete();
+    for (int t = 0; t < 4; t++) begin
+      entries.push_back(set_entry(1 << t, FIELD_DELAY, delay_value(3.5 + 7.0 * t)));
+      entries.push_back(set_entry(1 << t, FIELD_GAIN, 16'h1800 + 16'h0800 * t));
+      entries.push_back(set_entry(1 << t, FIELD_PHASE, 48'h1000_0000_0000 * t));
+    end
+    entries.push_back(set_entry(4'b1111, FIELD_ENABLE, 1));
+    entries.push_back(commit_entry(4'b1111, 100));
+    entries.push_back(set_entry(4'b1111, FIELD_GAIN, 16'h7000));
+    entries.push_back(commit_entry(4'b1111, 32'h8000_0011));
+    entries.push_back(set_entry(4'b1111, FIELD_ENABLE, 0));
+    entries.push_back(commit_entry(4'b1111, 40));
+    entries.push_back(end_entry());
+    load_table(0, entries);
+    stop_with_commit(32'h8000_0011, outstanding);
+    held_play();
+    wait_sample(sample_now() + 4000);
+    check_status();
+    reg_expect(ADDR_SEQ_POSITION, 32'h100);
+    reg_write(ADDR_SEQ_CONTROL, SEQ_STOP);
+    check_status();
   endtask
 
   task automatic run_test();

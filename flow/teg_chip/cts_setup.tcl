@@ -25,14 +25,15 @@ global_connect
 # two pairs, so the four partition pins sit behind equal paths. The top's registers hang
 # on three taps (north band, east column, west column by the middle channel), each behind a
 # chain of delay gates that stands in for the partition's own internal insertion. The builder
-# then grows leaves below the taps and the gated nets only. The partition's registers sit
-# 0.80 ns later behind its pin than they did on the earlier buf_8 tree (mean 2.558 against
-# 1.755 ns at the slow corner, typical extraction), so each chain holds two gates more than
-# it did then, about 0.87 ns.
+# then grows leaves below the taps and the gated nets only. The chains set the top's
+# registers inside the partitions' range of arrivals (about 3.4 to 3.9 ns from the pad at
+# the slow corner, extracted), which spreads 0.42 ns after the partition's balance cells.
+# One gate less would set the north and west registers about 0.28 ns ahead of the
+# partitions' earliest.
 set core_delay_cells {
-  north {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
-  east {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
-  west {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+  north {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+  east {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+  west {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
 }
 
 proc clock_cell {name master x y input} {
