@@ -285,9 +285,9 @@ SPI ports, ``rst_n``, ``scan_out``          met                      met
 ==========================================  =======================  =======================
 
 The spread limit is 0.6 ns for each lane over both data edges. From release 2.0 the lane
-gates of the chip's ECO round hold it to 0.333 ns at worst (dac_i, slow corner, record 040,
-``runs/lane_skew.rst``), with ADC setup at least 0.695 ns and DAC setup and hold 1.011 ns
-and 1.959 ns at the slow corner. Sign-off met setup and hold in
+gates of the chip's ECO round hold it to 0.335 ns at worst (dac_i, slow corner, record 041,
+``runs/lane_skew.rst``), with ADC setup at least 0.694 ns and DAC setup and hold 1.006 ns
+and 1.967 ns at the slow corner. Sign-off met setup and hold in
 both modes at the slow, typical and fast corners (setup +0.075 ns, hold +0.099 ns), with
 ``spi_mosi`` and ``spi_cs_n`` inside their window.
 

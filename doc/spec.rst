@@ -576,7 +576,7 @@ The forwarded path starts from the input pad's slow fall, so equal paths would g
 -0.25 ns. The fixed delay moves D to about -1.5 ns at the slow corner and about -0.9 ns at
 the fast corner, where the delay shrinks. The output pad falls about 0.3 ns faster than it
 rises at 10 pF, so falling data sit about 0.3 ns earlier in the window than rising data.
-In record 040 D lies between -1.24 and -0.90 ns at the slow corner and between -0.68 and
+In record 041 D lies between -1.23 and -0.90 ns at the slow corner and between -0.69 and
 -0.42 ns at the fast corner, with the lane gates below, so every case keeps at least 1.4 ns
 to either end. No launch
 register is on a falling edge.
@@ -624,13 +624,16 @@ The ``core_clk`` limits are shared between the levels:
   1.x's tree of buf_8 cells had 1.8 ns, release 2.0's of buf_4 cells 2.6 ns (section
   "Register clocks").
 - At the top the pad-to-register insertion is at most 5.0 ns, and the partition clock pins
-  are reached early by the partition's own insertion. The top's skew over its own
-  registers and the partitions' pins is at most 0.35 ns.
+  are reached early by the partition's own insertion. The top's registers hang on three
+  taps (north band, east column, west column), each behind a chain of four delay gates
+  that stands in for that insertion. The top's skew over its own registers and the
+  partitions' pins is at most 0.35 ns.
 
-The sum, 0.7 ns of skew and 5.0 ns of insertion, meets the 0.7 ns and 6.0 ns limits. In record 027 the top's own registers spread 0.625 ns and each partition's 0.335 ns
-at the slow corner, both over their shares, while the whole tree spreads 0.625 ns with
-3.016 ns of insertion, under the limits. The banks' clock pins are left out of the skew figure and reported against their
-advance.
+The sum, 0.7 ns of skew and 5.0 ns of insertion, meets the 0.7 ns and 6.0 ns limits. In
+record 041 the top's own registers spread 0.611 ns and each partition's 0.420 ns at the
+slow corner, both over their shares, while the whole tree spreads 0.611 ns with 3.928 ns
+of insertion, under the limits. The banks' clock pins are left out of the skew figure and
+reported against their advance.
 
 SPI timing
 ~~~~~~~~~~

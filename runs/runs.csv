@@ -61,3 +61,5 @@ record,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 038_teg_chip_release_2_0_build,2026-12-26,teg_chip,signoff,0.220,0.000,0.113,0,0,256718,"chip on record 037 partition with two more delay gates in each register tap: SIGNOFF PASS 30 checks, power 227.66 mW (goal 235.0), IR 0.40%; core_clk 0.666 ns over all levels; own checks pass but check-netlist (east block 60.2%)"
 039_teg_target_long_commit,2026-12-26,teg_target,signoff,0.012,0.000,0.071,0,0,449106,"far mark for COMMIT counts of 2^31 and more, skew session repairs setup on extracted wiring: SIGNOFF PASS 29 checks, power 29.30 mW"
 040_teg_chip_lanes_and_constraints,2026-12-26,teg_chip,signoff,0.278,0.000,0.102,0,0,259310,"lane gates in the ECO round (worst lane 0.333 ns over both edges), constraints of the built design: SIGNOFF PASS 30 checks, power 227.57 mW; check-clock-levels slow 0.730 ns over 0.7"
+041_teg_chip_core_clk_taps,2026-12-26,teg_target,signoff,0.012,0.000,0.071,0,0,449106,"record 039 layout signed off again with the locked bench's long COMMIT case: SIGNOFF PASS 29 checks, power 29.30 mW"
+041_teg_chip_core_clk_taps,2026-12-26,teg_chip,signoff,0.220,0.000,0.080,0,0,260493,"one delay gate more in each core_clk register tap: SIGNOFF PASS 30 checks, power 227.62 mW, IR 0.59%; core_clk 0.611 ns over all levels (slow); every own check and bad case passes"

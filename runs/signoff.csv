@@ -1,19 +1,19 @@
 name,figure,value
 teg_chip,bench_latency_samples,27
 teg_chip,bench_msps,100
-teg_chip,cell_area_um2,259314
+teg_chip,cell_area_um2,260493
 teg_chip,core_area_um2,9.0087e+06
 teg_chip,die_area_um2,1.38034e+07
 teg_chip,excepted_endpoints,760
 teg_chip,exceptions,49
-teg_chip,hold_slack_ns,0.101566
+teg_chip,hold_slack_ns,0.080136
 teg_chip,max_delays_ns,8.5
 teg_chip,period_ns,8.5
-teg_chip,power_mw,227.571
-teg_chip,setup_slack_ns,0.277736
+teg_chip,power_mw,227.616
+teg_chip,setup_slack_ns,0.219551
 teg_chip,synth_cells,7654
 teg_chip,timed_endpoints,10853
-teg_chip,wire_length_um,1.45922e+06
+teg_chip,wire_length_um,1.45963e+06
 teg_target,bench_latency_samples,27
 teg_target,bench_msps,100
 teg_target,cell_area_um2,449106

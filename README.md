@@ -22,24 +22,25 @@ partition's power, with the function at the pins that of release 1.1, cycle for 
 - the partition's clock tree stops at buf_4 cells, and its ECO round balances the gated
   branches with a delay cell at each gate (records 035 to 037).
 
-Release 2.0 also mends three faults of the design as laid out in records 037 and 038
-(records 039 and 040):
+Release 2.0 also does the following (records 039 to 041):
 
-- A COMMIT whose count W is 2^31 or more took effect on the next sample. Such a commit is
-  now marked at both ends (the sequencer's `far` flag and `par_data[32]` to the partitions),
-  so every W from 0 to 2^32 - 1 waits exactly W' samples, in a held PLAY too.
-- The per-lane skew was judged for each data edge apart. The check now takes each lane's
-  bits over both data edges, as the specification's limit reads, and each lane bit carries
-  two gates that cancel most of the pads' rise and fall difference
+- Every COMMIT count W from 0 to 2^32 - 1 waits exactly W' samples, in a held PLAY too. A
+  count of 2^31 or more is marked at both ends, by the sequencer's `far` flag and by
+  `par_data[32]` to the partitions.
+- Each lane's skew is taken over both data edges, as the specification's limit reads. Each
+  lane bit carries two gates that cancel most of the pads' rise and fall difference
   (`flow/teg_chip/lane_balance.tcl`, in the chip's ECO round).
-- The delivered SDC carried the pre-layout clock model and sourced a file of the sign-off
-  installation. The constraints now describe the built design and read alone, and the
-  clock model sits in files that only the flow reads.
+- The delivered constraints describe the built design and read alone. The clock model that
+  stands for the trees before they are built sits in files that only the flow reads.
+- The top's three core_clk register taps each hold four delay gates, which bring the top's
+  registers level with the partitions' (`flow/teg_chip/cts_setup.tcl`). At the slow corner
+  the top's registers arrive 3.316 to 3.927 ns from the pad and the partitions' 3.406 to
+  3.857 ns, 0.611 ns over all levels (record 041).
 
-The chip testbench of release 1.1 is locked with its data and passes on this RTL, with
-the same 27 periods of pin-to-pin latency. Both levels have been built from RTL on the
-floorplan and outline of release 1.x. What is still open is listed under "Status" and in
-`tb/pending`.
+The chip testbench is locked with its data. It ends its `stop_play` run with a COMMIT of
+W = 0x80000011 on all four targets, and passes on this RTL with the same 27 periods of
+pin-to-pin latency as release 1.1. Both levels have been built from RTL on the floorplan
+and outline of release 1.x. What is still open is listed under "Status".
 
 Release 1.1 is commit d08cc10 and release 1.0 commit f868c7a. Each builds and signs itself
 off from its own checkout with `make signoff` (and `make release` for the release runs):
@@ -52,7 +53,7 @@ with each partition at its own figure, record 034).
 
 ## Targets and results
 
-The figures are from the development builds of records 039 and 040, which ran the flow of
+The figures are from the development builds of records 039 and 041, which ran the flow of
 this commit stage by stage in one build folder. They are not yet from one `make signoff`
 from an empty folder. Every run is listed in `runs/runs.csv`, and `runs/signoff.csv` holds
 the sign-off figures that the record check compares with.
@@ -61,25 +62,25 @@ the sign-off figures that the record check compares with.
 | --- | --- | --- | --- |
 | Sustained throughput | 100 MSPS | 100 MSPS (`FIGURE msps`) | bench `+test=workload`, sign-off of both levels |
 | Pin-to-pin latency at N = 2 | at most 36 periods, the same after every reset; 27 for release 2.0 | 27 periods, the same after every reset | bench `+test=workload`, `+test=resets`, sign-off goal |
-| teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.012 ns, hold +0.071 ns | sign-off, record 039 |
-| teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, with the kit's extra DRC rules); `--release` not run | record 039 |
+| teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.012 ns, hold +0.071 ns | sign-off, records 039 and 041 |
+| teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, with the kit's extra DRC rules); `--release` not run | records 039 and 041 |
 | teg_target power, typical corner, whole workload | at most 31.0 mW | 29.30 mW (36.47 mW in release 1.1) | sign-off goal, records 034 and 039 |
-| teg_chip timing, both modes, every corner | slack not negative | setup +0.278 ns, hold +0.102 ns | sign-off, record 040 |
-| teg_chip sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, levels included); `--release` not run | record 040 |
-| teg_chip power, typical corner, whole workload, partitions at their own figure | at most 235.0 mW | 227.57 mW (256.00 mW for release 1.1 counted the same way) | sign-off goal, records 034 and 040 |
+| teg_chip timing, both modes, every corner | slack not negative | setup +0.220 ns, hold +0.080 ns | sign-off, record 041 |
+| teg_chip sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, levels included); `--release` not run | record 041 |
+| teg_chip power, typical corner, whole workload, partitions at their own figure | at most 235.0 mW | 227.62 mW (256.00 mW for release 1.1 counted the same way) | sign-off goal, records 034 and 041 |
 | Die area | 13.6 to 14.05 mm², 1.4 times as tall as wide | 3,140 x 4,396 um, 13.80 mm² | sign-off goals |
-| Flat timing across both levels | slack not negative | met in both modes at both corners (setup +0.310 ns, hold +0.035 ns) | `make check-flat-timing`, record 040 |
-| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | **missed at the slow corner**: 3.857 ns and 0.730 ns (slow), 1.740 ns and 0.338 ns (fast) | `make check-clock-levels`, record 040 |
-| Bank clock advance | 0.4 to 0.6 ns at the slow corner | 0.500 to 0.505 ns | `make check-clock-levels`, record 040 |
-| adc_dco port registers | within 0.15 ns | span 0.121 ns (slow) and 0.133 ns (fast) | `make check-clock-levels`, record 040 |
-| DAC window at the slow corner | setup and hold margins near equal | setup 1.011 ns, hold 1.959 ns (worst lane and edge) | `make check-lane-skew`, record 040 |
-| Per-lane skew, each lane over both data edges | at most 0.6 ns at both corners | worst 0.333 ns (dac_i, slow); ADC lanes 0.203 ns and 0.190 ns (slow) | `make check-lane-skew`, record 040 |
-| Longest COMMIT wait | every W from 0 to 2^32 - 1 waits W' samples | W of 2^31 and more held for 4,000 to 5,400 samples at the pins and landed at c + W' in the unit bench | `make check-commit-wait`, `tests/long_commit`, record 039 |
-| Static IR drop | 1% in the partition, 2% at the top | partition 0.03% (record 039), top 0.58% (record 040), each partition at its own sign-off power | sign-off |
-| DC current density | within the technology LEF's limits | chip 40.5% of the limit at worst (Metal1), partition 10.7% | `make check-current-density`, record 040 |
+| Flat timing across both levels | slack not negative | met in both modes at both corners (setup +0.310 ns, hold +0.068 ns) | `make check-flat-timing`, record 041 |
+| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | 3.928 ns and 0.611 ns (slow), 1.826 ns and 0.346 ns (fast) | `make check-clock-levels`, record 041 |
+| Bank clock advance | 0.4 to 0.6 ns at the slow corner | 0.500 to 0.505 ns | `make check-clock-levels`, record 041 |
+| adc_dco port registers | within 0.15 ns | span 0.114 ns (slow) and 0.126 ns (fast) | `make check-clock-levels`, record 041 |
+| DAC window at the slow corner | setup and hold margins near equal | setup 1.006 ns, hold 1.967 ns (worst lane and edge) | `make check-lane-skew`, record 041 |
+| Per-lane skew, each lane over both data edges | at most 0.6 ns at both corners | worst 0.335 ns (dac_i, slow); ADC lanes 0.227 ns and 0.189 ns (slow) | `make check-lane-skew`, record 041 |
+| Longest COMMIT wait | every W from 0 to 2^32 - 1 waits W' samples | W of 2^31 and more held for 4,000 to 5,400 samples at the pins and landed at c + W' in the unit bench | `make check-commit-wait`, `tests/long_commit`, bench `+test=stop_play`, records 039 and 041 |
+| Static IR drop | 1% in the partition, 2% at the top | partition 0.03% (record 041), top 0.59% (record 041), each partition at its own sign-off power | sign-off |
+| DC current density | within the technology LEF's limits | chip 40.5% of the limit at worst (Metal1), partition 10.7% | `make check-current-density`, record 041 |
 | Partition cells | 17,000 (estimate) | 27,026 at FRAC_W = 8 without ABC buffers (34,090 with them) | synthesis (`cells.txt`) |
 | Top cells | 14,000 (estimate) | 7,154 without ABC buffers (7,586 with them) | synthesis (`cells.txt`) |
-| Utilization | 53% (52 to 54%) | 53.05% routed | `make check-utilization`, record 040 |
+| Utilization | 53% (52 to 54%) | 53.06% routed | `make check-utilization`, record 041 |
 | Bank reads | | 1.000 a valid sample on the workload, 1.019 in the unit testbench (4.000 in release 1.x) | `bank_access.py`, `make check-delay-line` |
 
 Power before and after, sign-off's figures at the typical corner over the whole workload run:
@@ -93,12 +94,12 @@ Power before and after, sign-off's figures at the typical corner over the whole 
 | Partition clock network (`clock_power_mw`) | 6.00 | 5.05 |
 | Partition other logic (`combinational_power_mw`) | 7.82 | 7.39 |
 | Chip, partitions at 40.7 mW each, as released | 272.91 | |
-| Chip, partitions at their own figure | 256.00 | 227.57 |
+| Chip, partitions at their own figure | 256.00 | 227.62 |
 | Chip pads (`pad_power_mw`) | 93.59 | 93.59 |
 
 The chip's bookkeeping correction, each partition at its own figure instead of 40.7 mW, is
-worth 16.91 mW on release 1.1 (record 034). The design's saving is the rest, 28.43 mW for
-the chip, of which 28.68 mW is the four partitions' (7.17 mW each, records 039 and 040). Release 1.1's banks
+worth 16.91 mW on release 1.1 (record 034). The design's saving is the rest, 28.38 mW for
+the chip, of which 28.68 mW is the four partitions' (7.17 mW each, records 039 and 041). Release 1.1's banks
 counted by access drew 5.10 mW more than sign-off gave them, because two enables on one
 net made it count reads at 0.84 squared of their number, and release 2.0 gives each port
 one enable.
@@ -122,40 +123,36 @@ Closed for release 2.0: release 1.1's baseline power (record 034), SEQ_HELD in `
 `tb/` with the testbench equal to the locked copy, the specification's sections "Bank
 reads" and "Register clocks", the RTL, the delay line's unit testbench in CI with its three
 bad copies (`make check-delay-line check-delay-line-bad`), the design review rows 37 to 45,
-and the three mends of records 039 and 040: COMMIT waits of 2^31 samples and more (unit
-bench `make check-commit-wait` in CI and the extra chip bench `tests/long_commit` in both
-sign-off runs), the lane check over both data edges with the lane gates that meet it, and
-constraints that describe the built design and read alone. Both levels were rebuilt with
-them and signed off: the partition at 29.30 mW (record 039) and the chip at 227.57 mW
-(record 040).
+COMMIT waits of 2^31 samples and more (unit bench `make check-commit-wait` in CI, the
+locked chip bench's long COMMIT case, and the extra chip bench `tests/long_commit` in both
+sign-off runs), the lane check over both data edges with the lane gates that meet it,
+constraints that describe the built design and read alone, and core_clk within 0.7 ns over
+all levels. The partition was signed off at 29.30 mW (records 039 and 041) and the chip at
+227.62 mW (record 041), and every own check and its bad case passed on that build.
 
 Open for release 2.0:
 
 - One `make signoff` from a fresh clone with `build/` linked to an empty folder, then
-  `make release` and `make handoff` for release 2.0, with the layout picture drawn from
-  that chip. The figures above come from stage-by-stage builds in one folder (records 039
-  and 040), and the picture is still release 1.1's chip.
-- `check-clock-levels` fails at the slow corner: core_clk spreads 0.730 ns over all levels
-  against 0.7 ns (the partition's registers 0.420 ns after its ECO rounds, the top's
-  earliest register at 3.127 ns and the latest partition register at 3.857 ns). The fast
-  corner passes with 0.338 ns. It stands in `tb/pending` (record 040).
-- At a release the sign-off counts only the locked chip bench towards mutants, and that
-  bench never programs a COMMIT of 2^31 samples or more, so the partition's far mark
-  survives it: the chip's run then catches 25 of 30 (26 needed). The extra bench
-  `tests/long_commit` catches it, and counts outside a release.
+  `make release` and `make handoff` for release 2.0. The figures above come from
+  stage-by-stage builds in one folder (records 039 to 041). The layout picture is drawn
+  from record 041's chip.
 
 Weaknesses seen and left as they are:
 
-- Mutants that survive. At the partition (record 037) these are 22, 92, 95 and 99, which
+- Mutants that survive (record 041). At the partition these are 23, 92, 95 and 99, which
   read extra banks or reload all four on every sample, and 101, which holds the output
   gate open. Each leaves every output unchanged, because a bank read returns the word that
   the window holds for that bank. Mutant 107 writes bank 3 on every sample. It shows only
   where all four banks are reloaded at a delay of 2044 or 2045 in one phase of the write
   pointer, which the chip bench does not reach, and the unit bench catches it
-  (`bank_written_every_sample`). At the chip (CI run of this commit) 6 ties a new gate's
-  test enable low, which shows only in scan shift, 14 and 20 sit in the TX FIFO, whose
-  overflow no stimulus at the pins reaches (record 024), and 26 lets a read register load
-  between samples, where the bank's output still holds the word of its last read.
+  (`bank_written_every_sample`). At the chip 6 ties a gate's test enable low, which shows
+  only in scan shift, 14 and 20 sit in the TX FIFO, whose overflow no stimulus at the pins
+  reaches (record 024), and 27 lets a read register load between samples, where the bank's
+  output still holds the word of its last read. Of the chip's control mutants 94 takes the
+  reset off the partition's `par_commit_in` register, which loads the sequencer's
+  reset value on the clock edges during reset. As a release counts them, with the locked
+  bench alone, the chip's run catches 26 of 30 drawn mutants and 95% of its control
+  mutants, and the partition's run 29 of 30 and 75%.
 - The partition's sign-off runs 11 of the chip bench's 12 runs and leaves out
   `+test=stop_play`, which exercises the top's sequencer.
 - The workload never lets a target approach, so the bank that a borrow may need is read
@@ -187,7 +184,7 @@ An RTL change needs a reason from a report, a review or a failing test, and is r
 ## Own checks
 
 `make signoff` runs them after both sign-off runs, each with its bad case, which must fail.
-Results on the release 2.0 build of records 039 and 040, where every bad case failed as it must:
+Results on the release 2.0 build of records 039 and 041, where every bad case failed as it must:
 
 | Check | What it holds | Result |
 | --- | --- | --- |
@@ -196,11 +193,11 @@ Results on the release 2.0 build of records 039 and 040, where every bad case fa
 | `check-scan` | scan shift simulation of random patterns through every chain at both levels | pass |
 | `check-reset-x` | four-state reset simulation (Icarus): no control output unknown after reset | pass |
 | `check-flat-timing` | setup and hold of both levels flat, both modes, slow and fast | pass |
-| `check-clock-levels` | core_clk and adc_dco insertion and skew over all levels, bank advance | **fail** at the slow corner: core_clk 0.730 ns over all levels against 0.7 ns (fast passes, 0.338 ns) |
-| `check-lane-skew` | per-lane skew of each lane over both data edges at both corners | pass, worst 0.333 ns (dac_i, slow) |
+| `check-clock-levels` | core_clk and adc_dco insertion and skew over all levels, bank advance | pass, core_clk 0.611 ns over all levels (slow) and 0.346 ns (fast) |
+| `check-lane-skew` | per-lane skew of each lane over both data edges at both corners | pass, worst 0.335 ns (dac_i, slow) |
 | `check-netlist` | clock gate test enables on scan_en, partition density by region | pass, east block 59.9% |
 | `check-floorplan` | placed design against the floorplan and scan targets, outline by ratio and inset | pass |
-| `check-utilization` | utilization of the routed chip as the plan defines it, 52 to 54% | pass, 53.05% |
+| `check-utilization` | utilization of the routed chip as the plan defines it, 52 to 54% | pass, 53.06% |
 | `check-keepout` | no shape of any layer inside the keep-out in the chip's GDS | pass |
 | `check-current-density` | DC current of every grid segment and via against the technology LEF | pass: chip 40.5% of the limit at worst (Metal1), partition 10.7% |
 
