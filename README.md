@@ -234,7 +234,7 @@ threads of every flow step (4 by default). Main targets:
 
 | Command | Result | Time, disk |
 | --- | --- | --- |
-| `make ci` | the landing checks, as CI runs them (the test command) | 15 to 19 min, 0.8 GB |
+| `make ci` | the landing checks, as CI runs them (the test command) | 15 to 25 min, 0.8 GB |
 | `make model` | the bit-true model's own check | 20 s |
 | `make check-delay-line`, `make check-delay-line-bad` | the delay line's unit testbench on the partition, and its failure on three bad RTL copies | 30 s |
 | `make check-commit-wait`, `make check-commit-wait-bad` | the sequencer and one partition with COMMIT counts of 2^31 and more, and the bench's failure on a copy without the far mark at each end | 30 s |
