@@ -22,9 +22,10 @@ The top's registers hang on three taps (north band, east column, west column), e
 a chain of delay gates that stands in for the partition's own insertion. Sorted by tap in a
 scratch STA session on the flat levels, the north and west registers came at 3.13 to 3.36
 ns and the east tap's TX FIFO at 3.22 to 3.62 ns, while the partitions' registers came at
-3.41 to 3.86 ns. Their mean (3.635 ns) lay 0.34 ns after the top's (3.292 ns), because the
-partition's registers arrive later behind its pin since its ECO rounds of record 039 spread
-them to 0.420 ns. The chains, last set for record 038's partition, had not followed.
+3.41 to 3.86 ns, with a mean about 0.34 ns after the top's (3.292 ns). The chains were last
+set for record 038's layout, where core_clk spread 0.666 ns over all levels. Since then
+the partition's ECO rounds of record 039 spread its registers to 0.420 ns against 0.360 ns,
+and the latest of them now set the upper end.
 
 Each chain in ``flow/teg_chip/cts_setup.tcl`` now holds one ``sg13g2_dlygate4sd1_1`` more.
 In the partition's balance pass of record 039 that cell added about 0.2 ns to a clock path
