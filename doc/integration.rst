@@ -121,13 +121,14 @@ load every output with 20 fF.
 
 The partition has one clock, ``core_clk``, on its east pin. The specification gives the
 tree inside at most 3.0 ns of insertion from the pin and 0.35 ns of skew over the registers.
-From release 2.0 the tree is built of buf_4 cells with 43 clock gates, and its registers
-sit 2.56 ns behind the pin on average at the slow corner, 0.80 ns later than in release
-1.x (run record 037). A top that places the partition must delay its own registers by as
-much.
-The four banks take a branch of their own, 0.5 ns ahead of the registers, which their hold
-times and the read path rely on. The top's tree must reach each partition's clock pin early
-by the partition's own insertion, so that the registers of both levels see the clock
+Release 2.0's tree is built of buf_4 cells with 43 clock gates. At the slow corner its
+registers have a mean arrival of 2.677 ns behind the pin by sign-off (run record 039), and
+in the chip they spread over 0.420 ns (``make check-clock-levels``, run record 041), which
+is over the 0.35 ns share. A top that places the partition must delay its own registers by
+that insertion and budget its own tree against that spread. The four banks take a branch
+of their own, 0.500 to 0.505 ns ahead of the registers' mean in the same run, which their
+hold times and the read path rely on. The top's tree must reach each partition's clock pin
+early by the partition's own insertion, so that the registers of both levels see the clock
 together.
 
 ``rst_n`` at the partition is the chip reset, already synchronised to ``core_clk`` at the
@@ -369,13 +370,20 @@ clock.
 Release 2.0 partition change
 ----------------------------
 
-Release 2.0 keeps every pin, port budget and behaviour of release 1.1 at the chip pins and
-at the partition's ports. Inside the partition the banks are read only where the delay
-window enters them, and the data registers of the sample pipeline are clocked only with a
-sample (Peregrine-TEG specification, sections "Bank reads" and "Register clocks"). The
-partition draws 29.36 mW at the typical corner on the workload against 36.47 mW in release
-1.1, and its clock latency behind the pin is 0.80 ns longer, which the top's register taps
-follow (run records 037 and 038). STATUS[20] SEQ_HELD is part of the RTL.
+Release 2.0 keeps every pin and port budget of release 1.1 at the chip pins and at the
+partition's ports. The function at the pins is that of release 1.1, cycle for cycle, except
+that a COMMIT whose W' is 2^31 or more waits W' samples (release 1.x took it on the next
+sample). The partition's ``par_data[32]`` carries, with ``par_commit``, the mark of a
+commit index 2^31 or more ahead, which a top must drive (Peregrine-TEG specification,
+section "Partition ports"). A partition whose bit 32 is left at 0 with the commit index
+takes such a commit on its next sample, as in release 1.1.
+
+Inside the partition the banks are read only where the delay window enters them, and the
+data registers of the sample pipeline are clocked only with a sample (Peregrine-TEG
+specification, sections "Bank reads" and "Register clocks"). This lengthens the clock
+latency behind the pin, which is given with the partition's clock above, and the top's
+register taps follow it. The power of both levels is given under "Status". STATUS[20]
+SEQ_HELD is part of the RTL.
 
 Release 1.1 register change
 ---------------------------
@@ -489,8 +497,10 @@ pinned chip and for the ECO, and every own check and its bad case passed on rele
 and on the ECO. The hand-off of release 1.1 holds the ECO's chip and the partition of
 release 1.0.
 
-Release 2.0 is not yet signed off. Its partition passed sign-off at 29.36 mW (run record
-037), and its chip was built on that partition and signed off at 227.66 mW (run record
-038), both in stage-by-stage builds, each with SIGNOFF PASS. Every own check passed there except the partition's
-east block density (60.2% against 60%). One ``make signoff`` from an empty folder, the
-release runs and the hand-off of release 2.0 are still to come.
+Release 2.0 is not yet signed off as a release. Its partition gave SIGNOFF PASS at
+29.30 mW (run record 039), and its chip, built on that partition, gave SIGNOFF PASS at
+227.62 mW (run record 041), both in stage-by-stage builds and at the typical corner on the
+workload. Release 1.1 draws 36.47 mW in its partition and 256.00 mW in its chip with the
+partitions at their own figure (run record 034). Every own check and its bad case passed on
+the layouts of records 039 and 041. One ``make signoff`` from an empty folder, the release
+runs and the hand-off of release 2.0 are still to come.

@@ -365,8 +365,8 @@ to six registers. The partition's tree therefore stops at buf_4 cells, which dre
 less clock power than buf_8 cells on the same placement (run record 035). Because the
 gated subtrees are two to five levels deep, the partition's ECO round then gives each
 gate's clock pin the delay cell that brings its registers' mean arrival near that of the
-ungated registers. The partition's registers then spread over 0.36 ns at the slow corner,
-with the banks 0.43 ns ahead of their mean (run record 037).
+ungated registers. The spread of the partition's registers and the banks' advance that
+result are given under "``core_clk`` tree".
 
 Bank clocks
 ~~~~~~~~~~~
@@ -621,8 +621,8 @@ The ``core_clk`` limits are shared between the levels:
 
 - Inside a partition the tree has at most 3.0 ns of insertion from the clock pin and
   0.35 ns of skew over its registers, with the banks 0.5 ns early as given above. Release
-  1.x's tree of buf_8 cells had 1.8 ns, release 2.0's of buf_4 cells 2.6 ns (section
-  "Register clocks").
+  1.x's tree of buf_8 cells had 1.8 ns. Release 2.0's tree of buf_4 cells has a mean
+  arrival of 2.677 ns at the registers at the slow corner, by sign-off (run record 039).
 - At the top the pad-to-register insertion is at most 5.0 ns, and the partition clock pins
   are reached early by the partition's own insertion. The top's registers hang on three
   taps (north band, east column, west column), each behind a chain of four delay gates
@@ -633,7 +633,8 @@ The sum, 0.7 ns of skew and 5.0 ns of insertion, meets the 0.7 ns and 6.0 ns lim
 record 041 the top's own registers spread 0.611 ns and each partition's 0.420 ns at the
 slow corner, both over their shares, while the whole tree spreads 0.611 ns with 3.928 ns
 of insertion, under the limits. The banks' clock pins are left out of the skew figure and
-reported against their advance.
+reported against their advance, which is 0.500 to 0.505 ns ahead of the mean of their
+partition's registers in the same run.
 
 SPI timing
 ~~~~~~~~~~
@@ -1158,9 +1159,11 @@ Release     Change
 1.1         STATUS[20] SEQ_HELD, made as a combinational ECO on release 1.0's routed chip
             (commit d08cc10). No register, clock tree, scan chain, pad, partition or grid
             changed
-2.0         SEQ_HELD in the RTL, and the partition's power change of sections "Bank reads"
-            and "Register clocks". Both levels are rebuilt from the RTL, and the function at
-            the pins is that of release 1.1, cycle for cycle
+2.0         SEQ_HELD in the RTL, the partition's power change of sections "Bank reads"
+            and "Register clocks", and the long COMMIT mark of section "Sequencer". Both
+            levels are rebuilt from the RTL. The function at the pins is that of release
+            1.1, cycle for cycle, except that a COMMIT whose W' is 2^31 or more waits W'
+            samples (release 1.x took it on the next sample)
 ==========  ===============================================================================
 
 Release 1.1's ECO added eight cells in front of ``u_regs.acknowledge_data[20]``: the new

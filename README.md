@@ -11,7 +11,9 @@ launch, the clock-domain crossings, an SPI register port and a trajectory sequen
 
 This commit is release 2.0 in the making, and release 2.0 is not yet signed off as a
 release. It takes release 1.1's status bit STATUS[20] SEQ_HELD into the RTL and cuts the
-partition's power, with the function at the pins that of release 1.1, cycle for cycle:
+partition's power. The function at the pins is that of release 1.1, cycle for cycle, except
+that a COMMIT whose W' is 2^31 or more waits W' samples (release 1.x took it on the next
+sample). The power is cut as follows:
 
 - each bank port is enabled by its memory enable alone (`B_REN` and `A_WEN` held at 1),
 - the delay line reads a bank only where the window may enter it, from registered state,
@@ -24,9 +26,8 @@ partition's power, with the function at the pins that of release 1.1, cycle for 
 
 Release 2.0 also does the following (records 039 to 041):
 
-- Every COMMIT count W from 0 to 2^32 - 1 waits exactly W' samples, in a held PLAY too. A
-  count of 2^31 or more is marked at both ends, by the sequencer's `far` flag and by
-  `par_data[32]` to the partitions.
+- A COMMIT count of 2^31 or more is marked at both ends, by the sequencer's `far` flag and
+  by `par_data[32]` to the partitions, so that it waits its W' samples, in a held PLAY too.
 - Each lane's skew is taken over both data edges, as the specification's limit reads. Each
   lane bit carries two gates that cancel most of the pads' rise and fall difference
   (`flow/teg_chip/lane_balance.tcl`, in the chip's ECO round).
