@@ -80,10 +80,10 @@ Antenna diodes
 
 The abstract holds no antenna values, so a top's router takes the partition's inputs for
 pins without gates and its outputs for pins without a driver. Inside the partition every
-input carries an ``sg13g2_antennanp`` diode at its pin and one beside each cell that it
-drives. A top must still place a diode just outside each partition input pin and beside
-each of its own cells that a partition output drives, before global routing, as our chip
-does (``flow/teg_chip/diodes.tcl``). The antenna ratios of the whole chip can then be read
+cell that an input drives has an ``sg13g2_antennanp`` diode beside it, and the input pins
+have none. A top must place a diode just outside each driven partition input pin and
+beside each of its own cells that a partition output drives, before global routing, as our
+chip does (``flow/teg_chip/diodes.tcl``). The antenna ratios of the whole chip can then be read
 only on its GDS (``make check-antenna-chip``).
 
 Supplies

@@ -1110,13 +1110,21 @@ alone takes up to 41% of the limit on an address pin. Both levels therefore plac
 - at every driven input pin of an SRAM or a partition, just outside the block's edge, and
   beside every cell that a block output drives (the banks in the partition, the tables and
   partitions at the top),
-- in the partition, at every input pin and beside every cell that an input drives.
+- in the partition, beside every cell that an input drives. The partition's input pins
+  take none, because the top's diode just outside each pin serves the same net.
 
 A diode that only a higher metal joins to a gate does not protect that gate while the
 lower metals are etched, so each diode sits where the lowest metals reach its gate. SRAM
 inputs tied by a tie cell take no diode, because the tie cell beside the pin joins on
 Metal1. The ratios are checked on the GDS by a copy of the kit's antenna deck that counts a
 diode or a driver only on the layers from which metal joins it to the gate.
+
+The router still chooses the layers that join a repair diode to its gate, and may join it
+only above the layer that breaks the ratio. After the diode repair of each ECO round, a
+gate still over the ratio therefore takes an ``sg13g2_buf_8`` beside it
+(``flow/common/antenna_buffers.tcl``). The buffer drives the gate over a few microns of
+wire, and the long wire ends on the buffer's input, whose gate area of 0.73 um2 is about
+three times that of a scan flop's scan input (0.23 um2).
 
 Scan
 ----

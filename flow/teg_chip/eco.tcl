@@ -285,7 +285,14 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp
     detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+set antenna_report $::env(REPORTS_DIR)/6_0_eco_antennas.log
+for {set round 0} {$round < 2 && [check_antennas -report_file $antenna_report]} {incr round} {
+    global_route -start_incremental
+    buffer_antenna_gates $antenna_report
+    global_route -end_incremental -congestion_iterations 30 -verbose
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $antenna_report
 set unrouted 0
 foreach net $nets {
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

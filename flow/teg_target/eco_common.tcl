@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common antenna_buffers.tcl]
+
 # TIMING REPORT
 proc report_state {label} {
     puts "ECO $label"
@@ -102,7 +104,13 @@ proc route_changes {state stem} {
         repair_antennas sg13g2_antennanp
         detailed_route {*}$route_args
     }
-    check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+    set report $::env(REPORTS_DIR)/${stem}_antennas.log
+    for {set round 0} {$round < 2 && [check_antennas -report_file $report]} {incr round} {
+        buffer_antenna_gates $report
+        global_route -congestion_iterations 30 -verbose
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file $report
 
     # FILL AND SUPPLIES
     filler_placement $::env(FILL_CELLS)
