@@ -133,11 +133,11 @@ load every output with 20 fF.
 The partition has one clock, ``core_clk``, on its east pin. The specification gives the
 tree inside at most 3.0 ns of insertion from the pin and 0.35 ns of skew over the registers.
 Release 2.0's tree is built of buf_4 cells with 43 clock gates. At the slow corner its
-registers have a mean arrival of 2.691 ns behind the pin by sign-off (run record 042), and
-in the chip they spread over 0.411 ns (``make check-clock-levels``, run record 042), which
+registers have a mean arrival of 2.672 ns behind the pin by sign-off (run record 043), and
+in the chip they spread over 0.438 ns (``make check-clock-levels``, run record 043), which
 is over the 0.35 ns share. A top that places the partition must delay its own registers by
 that insertion and budget its own tree against that spread. The four banks take a branch
-of their own, 0.513 to 0.524 ns ahead of the registers' mean in the same run, which their
+of their own, 0.492 to 0.499 ns ahead of the registers' mean in the same run, which their
 hold times and the read path rely on. The top's tree must reach each partition's clock pin
 early by the partition's own insertion, so that the registers of both levels see the clock
 together.
@@ -297,11 +297,11 @@ SPI ports, ``rst_n``, ``scan_out``          met                      met
 ==========================================  =======================  =======================
 
 The spread limit is 0.6 ns for each lane over both data edges. From release 2.0 the lane
-gates of the chip's ECO round hold it to 0.287 ns at worst (dac_i, slow corner, record 042,
-``runs/lane_skew.rst``), with ADC setup at least 0.611 ns and DAC setup and hold 1.076 ns
-and 1.922 ns at the slow corner. Sign-off met setup and hold in
-both modes at the slow, typical and fast corners (setup +0.166 ns, hold +0.096 ns, record
-042), with
+gates of the chip's ECO round hold it to 0.288 ns at worst (adc_i, slow corner, record 043,
+``runs/lane_skew.rst``), with ADC setup at least 0.612 ns and DAC setup and hold 1.072 ns
+and 1.944 ns at the slow corner. Sign-off met setup and hold in
+both modes at the slow, typical and fast corners (setup +0.241 ns, hold +0.083 ns, record
+043), with
 ``spi_mosi`` and ``spi_cs_n`` inside their window.
 
 Reset and start-up
@@ -482,7 +482,7 @@ What was not checked or failed
 - Sign-off's DRC of the chip leaves out the kit's extra rules, which did not finish on the
   whole die, and its release runs leave them out above 10,000 cells. ``make
   check-top-metal`` runs them, with the main deck's recommended rules, on a copy of the
-  chip's GDS that keeps only the top metals, and found no marker there in record 042. The
+  chip's GDS that keeps only the top metals, and found no marker there in record 043. The
   partition's plain sign-off run on the final, refilled layout of record 027 ran them and
   passed, and so did that of record 028. Its first run in record 027 had found 38 Metal2 fill spacing markers (M2Fil.b),
   and the fill then learned to drop any square nearer than 0.42 um to another. Our own
@@ -511,13 +511,10 @@ pinned chip and for the ECO, and every own check and its bad case passed on rele
 and on the ECO. The hand-off of release 1.1 holds the ECO's chip and the partition of
 release 1.0.
 
-Release 2.0 is not yet signed off. Its partition gives SIGNOFF PASS at 29.31 mW (run
-record 042). Its chip, built on that partition, passes 29 of its 30 sign-off checks at
-227.78 mW and fails the antenna check on one net, a scan hop of about 250 um into a table
-register's SCD (227.18 on Metal2 against 200, record 042). Both figures are at the
-typical corner on the workload, from stage-by-stage builds. Release 1.1 draws 36.47 mW in
-its partition and 256.00 mW in its chip with the partitions at their own figure (run
-record 034). Every own check and its bad case passed on the layouts of record 042 except
-the antenna check at the chip, on the same net, and the netlist check, whose east block
-reads 60.01% against 60%. One ``make signoff`` from an empty folder, the release runs and
-the hand-off of release 2.0 are still to come.
+Release 2.0 is not yet signed off as a release. On the stage-by-stage build of run record
+043 its partition gives SIGNOFF PASS at 29.30 mW, and its chip, built on that partition,
+gives SIGNOFF PASS at 227.67 mW. Both figures are at the typical corner on the workload.
+Release 1.1 draws 36.47 mW in its partition and 256.00 mW in its chip with the partitions
+at their own figure (run record 034). Every own check and its bad case passed on the
+layouts of record 043. One ``make signoff`` from an empty folder, the release runs and the
+hand-off of release 2.0 are still to come.

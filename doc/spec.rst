@@ -576,7 +576,7 @@ The forwarded path starts from the input pad's slow fall, so equal paths would g
 -0.25 ns. The fixed delay moves D to about -1.5 ns at the slow corner and about -0.9 ns at
 the fast corner, where the delay shrinks. The output pad falls about 0.3 ns faster than it
 rises at 10 pF, so falling data sit about 0.3 ns earlier in the window than rising data.
-In record 042 D lies between -1.27 and -0.97 ns at the slow corner and between -0.70 and
+In record 043 D lies between -1.25 and -0.96 ns at the slow corner and between -0.69 and
 -0.47 ns at the fast corner, with the lane gates below, so every case keeps at least 1.4 ns
 to either end. No launch
 register is on a falling edge.
@@ -622,7 +622,7 @@ The ``core_clk`` limits are shared between the levels:
 - Inside a partition the tree has at most 3.0 ns of insertion from the clock pin and
   0.35 ns of skew over its registers, with the banks 0.5 ns early as given above. Release
   1.x's tree of buf_8 cells had 1.8 ns. Release 2.0's tree of buf_4 cells has a mean
-  arrival of 2.691 ns at the registers at the slow corner, by sign-off (run record 042).
+  arrival of 2.672 ns at the registers at the slow corner, by sign-off (run record 043).
 - At the top the pad-to-register insertion is at most 5.0 ns, and the partition clock pins
   are reached early by the partition's own insertion. The top's registers hang on three
   taps (north band, east column, west column), each behind a chain of four delay gates
@@ -630,10 +630,10 @@ The ``core_clk`` limits are shared between the levels:
   partitions' pins is at most 0.35 ns.
 
 The sum, 0.7 ns of skew and 5.0 ns of insertion, meets the 0.7 ns and 6.0 ns limits. In
-record 042 the top's own registers spread 0.646 ns and each partition's 0.411 ns at the
-slow corner, both over their shares, while the whole tree spreads 0.646 ns with 3.977 ns
+record 043 the top's own registers spread 0.603 ns and each partition's 0.438 ns at the
+slow corner, both over their shares, while the whole tree spreads 0.603 ns with 3.913 ns
 of insertion, under the limits. The banks' clock pins are left out of the skew figure and
-reported against their advance, which is 0.513 to 0.524 ns ahead of the mean of their
+reported against their advance, which is 0.492 to 0.499 ns ahead of the mean of their
 partition's registers in the same run.
 
 SPI timing

@@ -67,3 +67,6 @@ record,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 042_antenna_diodes_and_top_metal,2026-12-27,teg_target,signoff,0.117,0.000,0.076,0,0,451800,"ECO repair holds every net to 1.0 ns of slew: SIGNOFF PASS 29 checks, power 29.31 mW, IR 0.03%; strict antenna copy reads no marker (137 without the diodes); east block 60.01% against 60%"
 042_antenna_diodes_and_top_metal,2026-12-27,teg_chip,signoff,0.166,0.000,0.096,0,0,265436,"first chip with block diodes, 5.5 um grid spacing and sliced pad straps: SIGNOFF FAIL (antenna), rx_offset_i[2] at 227.18 on Metal2 at a table register's SCD, 229.6 by check-antenna; power 227.78 mW; check-top-metal passes"
 042_antenna_diodes_and_top_metal,2026-12-27,teg_chip,eco,,,,,,,"three more ECO rounds on the same routed chip for rx_offset_i[2]: a diode beside the SCD register (214.18), a buffer halfway along the hop (234.71 and net3200 at 310.48), repair_antennas -jumper_only (no jumper, 227.18); the flow keeps its own repair rounds"
+043_antenna_buffers,2026-12-27,teg_chip,eco,,,,,0,,"trial on record 042's chip ECO database: one antenna buffer (buf_8) before the table register's SCD cleared rx_offset_i[2] (227.18 on Metal2 to no violation), no route DRC"
+043_antenna_buffers,2026-12-27,teg_target,signoff,0.138,0.000,0.069,0,0,450612,"no diodes at the input pins, antenna buffer round in the ECO (no buffer placed): SIGNOFF PASS 29 checks, power 29.30 mW, IR 0.03%; east block 59.78%; strict antenna copy no marker"
+043_antenna_buffers,2026-12-27,teg_chip,signoff,0.241,0.000,0.083,0,0,264549,"chip from synthesis on the new partition views, antenna buffer round in the ECO (no buffer placed): SIGNOFF PASS 30 checks, power 227.67 mW, IR 0.40%; strict antenna copy no marker; every own check and bad case passes"

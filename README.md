@@ -24,7 +24,7 @@ sample). The power is cut as follows:
 - the partition's clock tree stops at buf_4 cells, and its ECO round balances the gated
   branches with a delay cell at each gate (records 035 to 037).
 
-Release 2.0 also does the following (records 039 to 042):
+Release 2.0 also does the following (records 039 to 043):
 
 - A COMMIT count of 2^31 or more is marked at both ends, by the sequencer's `far` flag and
   by `par_data[32]` to the partitions, so that it waits its W' samples, in a held PLAY too.
@@ -35,13 +35,17 @@ Release 2.0 also does the following (records 039 to 042):
   stands for the trees before they are built sits in files that only the flow reads.
 - The top's three core_clk register taps each hold four delay gates, which bring the top's
   registers level with the partitions' (`flow/teg_chip/cts_setup.tcl`). At the slow corner
-  the top's registers arrive 3.331 to 3.977 ns from the pad and the partitions' 3.468 to
-  3.921 ns, 0.646 ns over all levels (record 042).
+  the registers of all levels arrive 3.310 to 3.913 ns from the pad, 0.603 ns apart
+  (record 043).
 - Before global routing both levels place an antenna diode at every driven input of a
   hardened block (bank, table or partition) and beside every cell that a block output
-  drives, and the partition one at each input pin and beside each cell that an input
-  drives (`flow/common/block_diodes.tcl`). The router's own check cannot see these nets,
-  because the abstracts hold no antenna values or leave out the SRAMs' inner metal.
+  drives, and the partition one beside each cell that an input drives
+  (`flow/common/block_diodes.tcl`). The router's own check cannot see these nets, because
+  the abstracts hold no antenna values or leave out the SRAMs' inner metal.
+- The router may join a repair diode to its gate only above the layer that breaks the
+  ratio. After the diode repair of each ECO round, a gate still over the ratio therefore
+  takes a buf_8 beside it, whose larger gate takes the long wire
+  (`flow/common/antenna_buffers.tcl`, record 043).
 - The chip's ring and TopMetal2 strap pairs stand 5.5 um apart, and each pad strap is whole
   only over the ring and runs to its pad as slices of at most 25 um, so no top metal needs
   a slit and no wide TopMetal2 line has less than 5 um beside a long run (record 042).
@@ -62,7 +66,7 @@ with each partition at its own figure, record 034).
 
 ## Targets and results
 
-The figures are from the development build of record 042, which ran the flow of this
+The figures are from the development build of record 043, which ran the flow of this
 commit stage by stage in one build folder. They are not yet from one `make signoff`
 from an empty folder. Every run is listed in `runs/runs.csv`, and `runs/signoff.csv` holds
 the sign-off figures that the record check compares with.
@@ -71,46 +75,46 @@ the sign-off figures that the record check compares with.
 | --- | --- | --- | --- |
 | Sustained throughput | 100 MSPS | 100 MSPS (`FIGURE msps`) | bench `+test=workload`, sign-off of both levels |
 | Pin-to-pin latency at N = 2 | at most 36 periods, the same after every reset; 27 for release 2.0 | 27 periods, the same after every reset | bench `+test=workload`, `+test=resets`, sign-off goal |
-| teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.117 ns, hold +0.076 ns | sign-off, record 042 |
-| teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, with the kit's extra DRC rules); `--release` not run | record 042 |
-| teg_target power, typical corner, whole workload | at most 31.0 mW | 29.31 mW (36.47 mW in release 1.1) | sign-off goal, records 034 and 042 |
-| teg_chip timing, both modes, every corner | slack not negative | setup +0.166 ns, hold +0.096 ns | sign-off, record 042 |
-| teg_chip sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 of 30 checks pass, levels included; the antenna check fails on one net (227.18 on Metal2 against 200, in `tb/pending`) | record 042 |
-| teg_chip power, typical corner, whole workload, partitions at their own figure | at most 235.0 mW | 227.78 mW (256.00 mW for release 1.1 counted the same way) | sign-off goal, records 034 and 042 |
+| teg_target timing, 8.5 ns, slow and fast corners, both modes | slack not negative | setup +0.138 ns, hold +0.069 ns | sign-off, record 043 |
+| teg_target sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, with the kit's extra DRC rules); `--release` not run | record 043 |
+| teg_target power, typical corner, whole workload | at most 31.0 mW | 29.30 mW (36.47 mW in release 1.1) | sign-off goal, records 034 and 043 |
+| teg_chip timing, both modes, every corner | slack not negative | setup +0.241 ns, hold +0.083 ns | sign-off, record 043 |
+| teg_chip sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, levels included); `--release` not run | record 043 |
+| teg_chip power, typical corner, whole workload, partitions at their own figure | at most 235.0 mW | 227.67 mW (256.00 mW for release 1.1 counted the same way) | sign-off goal, records 034 and 043 |
 | Die area | 13.6 to 14.05 mm², 1.4 times as tall as wide | 3,140 x 4,396 um, 13.80 mm² | sign-off goals |
-| Flat timing across both levels | slack not negative | met in both modes at both corners (setup +0.286 ns, hold +0.061 ns) | `make check-flat-timing`, record 042 |
-| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | 3.977 ns and 0.646 ns (slow), 1.839 ns and 0.333 ns (fast) | `make check-clock-levels`, record 042 |
-| Bank clock advance | 0.4 to 0.6 ns at the slow corner | 0.513 to 0.524 ns | `make check-clock-levels`, record 042 |
-| adc_dco port registers | within 0.15 ns | span 0.140 ns (slow) and 0.145 ns (fast) | `make check-clock-levels`, record 042 |
-| DAC window at the slow corner | setup and hold margins near equal | setup 1.076 ns, hold 1.922 ns (worst lane and edge) | `make check-lane-skew`, record 042 |
-| Per-lane skew, each lane over both data edges | at most 0.6 ns at both corners | worst 0.287 ns (dac_i, slow); ADC lanes 0.222 ns and 0.190 ns (slow) | `make check-lane-skew`, record 042 |
+| Flat timing across both levels | slack not negative | met in both modes at both corners (setup +0.301 ns, hold +0.048 ns) | `make check-flat-timing`, record 043 |
+| core_clk insertion and skew over all levels | at most 6.0 ns and 0.7 ns | 3.913 ns and 0.603 ns (slow), 1.813 ns and 0.316 ns (fast) | `make check-clock-levels`, record 043 |
+| Bank clock advance | 0.4 to 0.6 ns at the slow corner | 0.492 to 0.499 ns | `make check-clock-levels`, record 043 |
+| adc_dco port registers | within 0.15 ns | span 0.125 ns (slow) and 0.132 ns (fast) | `make check-clock-levels`, record 043 |
+| DAC window at the slow corner | setup and hold margins near equal | setup 1.072 ns, hold 1.944 ns (worst lane and edge) | `make check-lane-skew`, record 043 |
+| Per-lane skew, each lane over both data edges | at most 0.6 ns at both corners | worst 0.288 ns (adc_i, slow); DAC lanes 0.274 ns and 0.252 ns (slow) | `make check-lane-skew`, record 043 |
 | Longest COMMIT wait | every W from 0 to 2^32 - 1 waits W' samples | W of 2^31 and more held for 4,000 to 5,400 samples at the pins and landed at c + W' in the unit bench | `make check-commit-wait`, `tests/long_commit`, bench `+test=stop_play`, records 039 and 041 |
-| Antenna ratios on the GDS, a diode counted only from the metal that joins it | at most 200 (the technology LEF), 220 accepted | partition: no gate over 200; chip: one gate at 229.6, the net that sign-off fails (in `tb/pending`), the rest at most 202.9 | `make check-antenna`, record 042 |
-| The kit's top metal rules at the chip (main deck with its recommended rules, extra rules) | no marker | none on TopMetal1, TopMetal2 or TopVia2 | `make check-top-metal`, record 042 |
-| Static IR drop | 1% in the partition, 2% at the top | partition 0.03%, top 0.50% (record 042), each partition at its own sign-off power | sign-off |
-| DC current density | within the technology LEF's limits | chip 41.1% of the limit at worst (Metal1), partition 10.6% | `make check-current-density`, record 042 |
+| Antenna ratios on the GDS, a diode counted only from the metal that joins it | at most 200 (the technology LEF), 220 accepted | no gate over 200 at either level | `make check-antenna`, record 043 |
+| The kit's top metal rules at the chip (main deck with its recommended rules, extra rules) | no marker | none on TopMetal1, TopMetal2 or TopVia2 | `make check-top-metal`, record 043 |
+| Static IR drop | 1% in the partition, 2% at the top | partition 0.03%, top 0.40% (record 043), each partition at its own sign-off power | sign-off |
+| DC current density | within the technology LEF's limits | chip 48.1% of the limit at worst (Metal1), partition 10.5% | `make check-current-density`, record 043 |
 | Partition cells | 17,000 (estimate) | 27,026 at FRAC_W = 8 without ABC buffers (34,090 with them) | synthesis (`cells.txt`) |
 | Top cells | 14,000 (estimate) | 7,154 without ABC buffers (7,586 with them) | synthesis (`cells.txt`) |
-| Utilization | 53% (52 to 54%) | 53.24% routed | `make check-utilization`, record 042 |
+| Utilization | 53% (52 to 54%) | 53.17% routed | `make check-utilization`, record 043 |
 | Bank reads | | 1.000 a valid sample on the workload, 1.019 in the unit testbench (4.000 in release 1.x) | `bank_access.py`, `make check-delay-line` |
 
 Power before and after, sign-off's figures at the typical corner over the whole workload run:
 
 | Figure, mW | Release 1.1 | Release 2.0 |
 | --- | --- | --- |
-| Partition, `power_mw` | 36.47 | 29.31 |
+| Partition, `power_mw` | 36.47 | 29.30 |
 | Partition banks (`macro_power_mw`) | 13.29 | 8.49 |
 | Partition banks counted by access | 18.39 | 7.73 |
-| Partition registers (`sequential_power_mw`) | 9.36 | 8.37 |
-| Partition clock network (`clock_power_mw`) | 6.00 | 5.05 |
-| Partition other logic (`combinational_power_mw`) | 7.82 | 7.40 |
+| Partition registers (`sequential_power_mw`) | 9.36 | 8.38 |
+| Partition clock network (`clock_power_mw`) | 6.00 | 5.04 |
+| Partition other logic (`combinational_power_mw`) | 7.82 | 7.39 |
 | Chip, partitions at 40.7 mW each, as released | 272.91 | |
-| Chip, partitions at their own figure | 256.00 | 227.78 |
+| Chip, partitions at their own figure | 256.00 | 227.67 |
 | Chip pads (`pad_power_mw`) | 93.59 | 93.57 |
 
 The chip's bookkeeping correction, each partition at its own figure instead of 40.7 mW, is
-worth 16.91 mW on release 1.1 (record 034). The design's saving is the rest, 28.22 mW for
-the chip, of which 28.64 mW is the four partitions' (7.16 mW each, record 042). Release 1.1's banks
+worth 16.91 mW on release 1.1 (record 034). The design's saving is the rest, 28.33 mW for
+the chip, of which 28.68 mW is the four partitions' (7.17 mW each, record 043). Release 1.1's banks
 counted by access drew 5.10 mW more than sign-off gave them, because two enables on one
 net made it count reads at 0.84 squared of their number, and release 2.0 gives each port
 one enable.
@@ -139,24 +143,23 @@ locked chip bench's long COMMIT case, and the extra chip bench `tests/long_commi
 sign-off runs), the lane check over both data edges with the lane gates that meet it,
 constraints that describe the built design and read alone, core_clk within 0.7 ns over
 all levels, antenna diodes at every hardened block, and a chip grid within the kit's top
-metal rules (record 042). The partition is signed off at 29.31 mW (record 042).
+metal rules (record 042). Both levels give SIGNOFF PASS on the stage-by-stage build of
+record 043, the partition at 29.30 mW and the chip at 227.67 mW, and every own check and
+bad case passes on it. In that build the chip's antenna ratios pass sign-off and
+`check-antenna`, where the ECO round's diode repair cleared every gate and placed no
+antenna buffer, and the partition's east block is at 59.78%, with no diodes at its input
+pins.
+
+The ECO round's antenna buffers were first run on record 042's chip, where they cleared
+the one gate left over the ratio (`runs/043_antenna_buffer_trial.tcl`, on the chip ECO
+database that commit c2ba70a builds).
 
 Open for release 2.0:
 
-- The chip is not signed off. Its sign-off fails on one net alone: `rx_offset_i[2]`, a scan
-  hop of about 250 um into a table register's SCD, reads 227.18 on Metal2 against 200, and
-  `check-antenna` reads that gate at 229.6. Four attempts in the chip's ECO round missed
-  (record 042): the repair's diodes joined the gate only above Metal2 (227.18), a diode
-  beside the register did not join its Metal2 either (214.18), a buffer halfway along the
-  hop left 234.71 and a second net at 310.48, and the repair's jumper mode placed no
-  jumper (227.18). The row stands in `tb/pending`. Record
-  041's chip passed the same check, so the hop's route moved with this round's changes.
-- `check-netlist`: the partition's east block is at 60.01% against the plan's 60%, with
-  the diodes at the east input pins and beside the cells that they drive (`tb/pending`).
 - One `make signoff` from a fresh clone with `build/` linked to an empty folder, then
   `make release` and `make handoff` for release 2.0. The figures above come from
-  stage-by-stage builds in one folder (record 042). The layout picture is drawn from
-  record 042's chip.
+  stage-by-stage builds in one folder (record 043). The layout picture is drawn from
+  record 043's chip.
 
 Weaknesses seen and left as they are:
 
@@ -192,8 +195,10 @@ Weaknesses seen and left as they are:
 - The antenna check's markers carry every partial ratio of their gate, and the check judges
   a gate by the largest of them, its ratio summed over all layers. A gate flagged on a
   lower layer is therefore judged at or above its ratio there.
-- The partition's diodes at its input pins do the same work as the chip's diodes just
-  outside each partition input, and take 0.08% of the east block.
+- The antenna buffers come after the ECO round's timing repair, so only the final timing
+  report and sign-off judge their delay. In record 043's build the diode rounds cleared
+  every gate and no buffer was placed. The buffer round has run only on record 042's chip,
+  where it cleared the one net left.
 - A held PLAY can wait for the rest of a long stopped segment, up to 2^32 - 1 samples.
   SEQ_HELD shows the hold. Its bench checks place STATUS reads only to within about 30 core
   cycles of the start of play (record 031).
@@ -212,7 +217,7 @@ An RTL change needs a reason from a report, a review or a failing test, and is r
 ## Own checks
 
 `make signoff` runs them after both sign-off runs, each with its bad case, which must fail.
-Results on the release 2.0 build of record 042, where every bad case failed as it must:
+Results on the release 2.0 build of record 043, where every bad case failed as it must:
 
 | Check | What it holds | Result |
 | --- | --- | --- |
@@ -221,14 +226,14 @@ Results on the release 2.0 build of record 042, where every bad case failed as i
 | `check-scan` | scan shift simulation of random patterns through every chain at both levels | pass |
 | `check-reset-x` | four-state reset simulation (Icarus): no control output unknown after reset | pass |
 | `check-flat-timing` | setup and hold of both levels flat, both modes, slow and fast | pass |
-| `check-clock-levels` | core_clk and adc_dco insertion and skew over all levels, bank advance | pass, core_clk 0.646 ns over all levels (slow) and 0.333 ns (fast) |
-| `check-lane-skew` | per-lane skew of each lane over both data edges at both corners | pass, worst 0.287 ns (dac_i, slow) |
-| `check-netlist` | clock gate test enables on scan_en, partition density by region | fail: east block 60.01% against 60% (in `tb/pending`) |
+| `check-clock-levels` | core_clk and adc_dco insertion and skew over all levels, bank advance | pass, core_clk 0.603 ns over all levels (slow) and 0.316 ns (fast) |
+| `check-lane-skew` | per-lane skew of each lane over both data edges at both corners | pass, worst 0.288 ns (adc_i, slow) |
+| `check-netlist` | clock gate test enables on scan_en, partition density by region | pass, east block 59.78% |
 | `check-floorplan` | placed design against the floorplan and scan targets, outline by ratio and inset | pass |
-| `check-utilization` | utilization of the routed chip as the plan defines it, 52 to 54% | pass, 53.24% |
+| `check-utilization` | utilization of the routed chip as the plan defines it, 52 to 54% | pass, 53.17% |
 | `check-keepout` | no shape of any layer inside the keep-out in the chip's GDS | pass |
-| `check-current-density` | DC current of every grid segment and via against the technology LEF | pass: chip 41.1% of the limit at worst (Metal1), partition 10.6% |
-| `check-antenna` | antenna ratios of both levels' GDS by a copy of the kit's deck that counts a diode or a driver only from the metal that joins it to the gate; fails above 220 and lists 200 to 220 | partition: pass, no gate over 200; chip: fail, one gate at 229.6 (in `tb/pending`) |
+| `check-current-density` | DC current of every grid segment and via against the technology LEF | pass: chip 48.1% of the limit at worst (Metal1), partition 10.5% |
+| `check-antenna` | antenna ratios of both levels' GDS by a copy of the kit's deck that counts a diode or a driver only from the metal that joins it to the gate; fails above 220 and lists 200 to 220 | pass, no gate over 200 at either level |
 | `check-top-metal` | the kit's main deck with its recommended rules, and its extra rules, on a copy of the chip's GDS that keeps only the top metals, their vias and the pad and marker layers; TM2.bR again as a space check | pass |
 
 The SDC sets no clock-path slew limit, so no clock-slew check of our own is needed.
