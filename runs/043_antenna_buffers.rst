@@ -121,7 +121,10 @@ is the second. Every own check and its bad case passed on these layouts:
 level) and ``check-top-metal``. The two antenna checks and ``check-top-metal`` were run by
 their own make targets, the rest through ``make signoff SIGNOFF_STEPS=...``.
 
+A CI trial of commit c4803bc from a fresh clone with an empty HOME passed 14 of 14 steps.
+
 Not run in this round: ``make signoff`` from an empty folder, ``make release`` and ``make
-handoff``, and a CI trial from a fresh clone. The trial script is kept as
-``runs/043_antenna_buffer_trial.tcl``. It reads ``TRIAL_ODB`` (the chip ECO database that
-commit c2ba70a builds) and writes its reports to ``TRIAL_DIR``.
+handoff``. The trial's commands are kept as ``runs/043_antenna_buffer_trial.tcl``, with
+its paths taken from ``TRIAL_ODB`` (the chip ECO database that commit c2ba70a builds) and
+``TRIAL_DIR``. In that form the script was not run again, because this build overwrote
+record 042's database.

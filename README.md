@@ -151,8 +151,9 @@ antenna buffer, and the partition's east block is at 59.78%, with no diodes at i
 pins.
 
 The ECO round's antenna buffers were first run on record 042's chip, where they cleared
-the one gate left over the ratio (`runs/043_antenna_buffer_trial.tcl`, on the chip ECO
-database that commit c2ba70a builds).
+the one gate left over the ratio. The trial's commands are kept as
+`runs/043_antenna_buffer_trial.tcl`, which reads the chip ECO database that commit c2ba70a
+builds, and were not run again in that form.
 
 Open for release 2.0:
 
